@@ -1,0 +1,733 @@
+==========================
+Mimetite-DCC specification
+==========================
+
+Mimetite-DCC is the lossless color delta encoder of one GPU render back-end. It takes one 128-byte
+block of 4x MSAA color per cycle from the color cache, codes it into one to four 32-byte sectors and
+passes it on to the L2 crossbar with a fixed latency. Blocks are coded independently, so memory stays
+random-access and no context crosses blocks.
+
+The design has two levels in ASAP7. Eight copies of the hardened encoder tile ``dcc_tile`` sit on the
+switchable rail VDD_CMP. The always-on top level ``dcc_top`` sits on VDD, hands blocks round-robin to
+the tiles, merges their results in order, passes blocks through raw while compression is off and holds
+a register ring node on its own clock. The core clock is 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
+
+The ports, registers and the outcome of every event at the ports are given in the Mimetite-DCC
+interface specification. The Python reference model in ``model/`` is the bit-exact definition of the
+block format described below.
+
+
+Block format and coding
+=======================
+
+Input block
+-----------
+
+A block is 4x2 pixels with four RGBA8 samples each, 1,024 bits in all. Pixel ``p = 4y + x`` (x 0 to 3,
+y 0 to 1) occupies ``in_data[128p +: 128]``, sample ``s`` of it is ``[128p + 32s +: 32]`` and channel
+``c`` (0 R, 1 G, 2 B, 3 A) is bits ``[8c +: 8]`` of the sample. Beat 0 of a block is ``in_data[511:0]``
+(row y = 0, pixels 0 to 3) and beat 1 is ``in_data[1023:512]`` (row y = 1, pixels 4 to 7).
+
+Coding steps
+------------
+
+All arithmetic is per channel and modulo 256.
+
+* **Dedup.** Each pixel's samples are reduced to a list of unique fragments in sample order. The list
+  starts with ``F0 = S0``. For ``s = 1..3``, a sample equal to an existing fragment ``Fj`` gets pointer
+  ``ptr_s = j``, and a new one is appended and gets the next index. A pixel therefore has ``n_p`` = 1 to
+  4 fragments, and a pointer never exceeds the number of fragments found before it. ``ptr_0`` is always
+  0 and is not sent.
+* **Prediction.** The first fragment ``P_p`` of pixel 0 is the anchor, sent as 32 raw bits. Every other
+  first fragment is predicted from first fragments of the same block, as in the table below.
+  The residual is ``e_p = (P_p - pred) mod 256``, read as a signed 8-bit value.
+* **Differences.** Fragment ``j >= 1`` of every pixel (pixel 0 included) is coded as
+  ``d(p,j) = (F_j - F_0) mod 256``, read as signed.
+* **Width select.** The width of a signed value is 0 for 0, otherwise the least ``w`` in 1 to 8 with
+  ``-2^(w-1) <= v <= 2^(w-1) - 1``. So width(-1) = 1, width(1) = 2 and width(-128) = width(127) = 8.
+  Channel width ``W_c`` is the largest width over every residual and every difference of that channel
+  in the block. The anchor takes no part. ``W = W_R + W_G + W_B + W_A`` (0 to 32) is the length of one
+  coded fragment.
+* **Packing.** Fields are laid out LSB first from bit 0, as in the layout table.
+* **Raw fallback.** If the packed length ``T`` exceeds 768 bits (three sectors), the raw block is sent
+  instead.
+
+.. list-table:: Predictor for the first fragment of pixel p
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Pixel
+     - Position
+     - Prediction
+   * - 0
+     - x = 0, y = 0
+     - none, anchor sent raw
+   * - 1, 2, 3
+     - y = 0, x > 0
+     - left, ``P_(p-1)``
+   * - 4
+     - y = 1, x = 0
+     - upper, ``P_(p-4)``
+   * - 5, 6, 7
+     - y = 1, x > 0
+     - median edge rule on ``a = P_(p-1)``, ``b = P_(p-4)``, ``c = P_(p-5)``
+
+The median edge rule compares unsigned channel values. If ``c >= max(a, b)`` the prediction is
+``min(a, b)``, else if ``c <= min(a, b)`` it is ``max(a, b)``, else it is ``a + b - c``. The last case
+lies between ``a`` and ``b`` and needs no wrap.
+
+Packed layout
+-------------
+
+.. list-table:: Packed block, positions from bit 0 of ``out_data``
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Content
+   * - Header
+     - [15:0]
+     - ``W_R`` in [3:0], ``W_G`` in [7:4], ``W_B`` in [11:8], ``W_A`` in [15:12]
+   * - Anchor
+     - [47:16]
+     - ``P_0``, R in the low byte
+   * - Pixel 0 to 7, in order
+     - ``L_p`` each
+     - pointer bits, then the residual fragment (pixels 1 to 7 only), then the difference fragments
+       ``j = 1 .. n_p - 1``
+   * - Pointer bits
+     - 6 at the start of each pixel
+     - ``ptr_1`` at +0, ``ptr_2`` at +2, ``ptr_3`` at +4, two bits each
+   * - One fragment
+     - ``W`` bits
+     - R field (``W_R`` bits), then G, B and A, each the low ``W_c`` bits of the two's complement value
+   * - Padding
+     - [1023:T]
+     - zero
+
+The pixel length is ``L_p = 6 + W`` for pixels 1 to 7 and ``6`` for pixel 0, plus ``(n_p - 1) W`` for
+the differences. With ``K`` the number of difference fragments in the block (0 to 24), the total is
+
+   ``T = 96 + W (7 + K)``
+
+so a flat block (every sample equal) gives ``T = 96`` and one sector, and the largest length is
+``96 + 32 x 31 = 1,088`` bits, which an 11-bit length holds. A decoder reads the widths first, and each
+pixel's pointers give its fragment count (largest pointer plus one), so every field boundary is known.
+
+Sector count and enables
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Case
+     - Count
+     - ``out_sector_en``
+     - ``out_data``
+   * - Packed, ``T`` <= 256
+     - 1
+     - 0001
+     - packed bits, zero above ``T``
+   * - Packed, 256 < ``T`` <= 512
+     - 2
+     - 0011
+     - packed bits, zero above ``T``
+   * - Packed, 512 < ``T`` <= 768
+     - 3
+     - 0111
+     - packed bits, zero above ``T``
+   * - Raw fallback, ``T`` > 768
+     - 4
+     - 1111
+     - the input block unchanged
+   * - Bypass
+     - 4
+     - 1111
+     - the input block unchanged
+   * - Lost block
+     - 0
+     - 0000
+     - zero
+
+The count alone tells a decoder whether a block is packed or raw. Sector ``k`` is
+``out_data[256k +: 256]``. Note that lengths of 769 and 770 bits cannot occur, because 673 is prime and
+674 has no factor pair within the ranges of ``W`` and ``7 + K``. The first length above the raw limit
+is 771 (for example ``W = 27`` with ``K = 18``), and the limit itself is reached exactly by
+``W = 32, K = 14``, ``W = 28, K = 17`` and ``W = 24, K = 21``. Our vectors cover 768 and 771.
+
+A lost block is the result of a block that was in flight when VDD_CMP power good fell. It leaves in its
+own place in the order with ``out_valid`` high and every other output zero.
+
+
+Top microarchitecture
+=====================
+
+Timing of one block
+-------------------
+
+.. list-table:: Cycles of a block accepted in cycle 0
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``in_valid`` and ``in_ready`` high at the port
+   * - 1
+     - ``IN_REG`` holds the block. Group bus ``n mod 2`` carries beat 0 and ``blk_valid`` of tile
+       ``n mod 8`` is high (compression only). The hold register takes ``IN_REG[1023:512]``.
+   * - 2
+     - the group bus carries beat 1 from the hold register
+   * - 2, bypass
+     - beat 1 on the group result bus, beat 0 in the output-stage hold register
+   * - 3, bypass
+     - ``OUT_REG`` drives the result at the port
+   * - 17
+     - tile result beat 0 with ``res_valid`` and ``res_count`` at the tile pins, clamped and ORed onto
+       the group result bus, taken by the output-stage hold register
+   * - 18
+     - tile result beat 1 on the group result bus
+   * - 19
+     - ``OUT_REG`` drives the result at the port
+
+.. list-table:: Latency from acceptance at the input port to ``out_valid``
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Stage
+     - Compression
+     - Bypass
+   * - Port to ``IN_REG``
+     - 1
+     - 1
+   * - Beat 0 at the tile pins to result beat 0 at the tile pins
+     - 16
+     - 0
+   * - Result beat 1
+     - 1
+     - 1
+   * - Into ``OUT_REG``
+     - 1
+     - 1
+   * - Total
+     - 19
+     - 3
+
+Both latencies are fixed and well inside the specification's bound of 28 cycles, so results leave in
+acceptance order and carry no tag.
+
+Input stage
+-----------
+
+``IN_REG`` loads ``in_data`` in every cycle without reset. Only the bus selects, which are reset, decide
+whether it reaches a bus, so stale data never leaves. Block numbers count accepted blocks from 0 after
+each core reset and each entry to compression (the counter is cleared during the tile reset sequence).
+Block ``n`` goes to tile ``n mod 8`` and group ``n mod 2``, so the even group holds tiles 0, 2, 4 and 6
+and the odd group tiles 1, 3, 5 and 7. Bypassed blocks are numbered the same way, which only decides the
+group bus they use.
+
+Each group has a 512-bit input bus. Beat 0 of a block is driven from ``IN_REG[511:0]`` and beat 1, one
+cycle later, from the 512-bit hold register. Consecutive blocks alternate groups, so in any cycle one
+group bus carries a beat 0 and the other a beat 1, and a single hold register serves both groups. A
+group bus is zero in every cycle in which it carries no beat. A tile receives a block at most once in
+8 cycles.
+
+Group result buses and bypass gates
+-----------------------------------
+
+Every tile output bit passes a clamp cell (``dcc_clamp``, an AND2 to 0) in the top. The group result
+bus is the OR of the clamped outputs of its four tiles, ORed with the group input bus ANDed with the
+bypass select. The bypass gate sits at the spine, so bypass needs no separate 1,024-bit path.
+
+.. list-table:: Clamp enable (1 = outputs forced to 0)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``scan_mode``
+     - Clamp enable
+   * - 0
+     - the clamp register of the mode controller
+   * - 1
+     - ``~pwr_cmp_good`` taken straight from the port
+
+Record and output stage
+-----------------------
+
+A top-side record of accepted blocks holds ``{valid, group, bypass}``. It is a shift register that
+delays a compressed block by 16 cycles and a bypassed one by none, so it tells the output stage which
+group carries a beat 0 in the next cycle. The output stage never uses ``res_valid`` for this. An SVA
+assertion checks that ``res_valid`` of the group equals the record's prediction whenever the clamps are
+off.
+
+The output stage holds beat 0 (512 bits, the count and the derived sector enables) for one cycle and
+then loads ``OUT_REG`` with both beats, the count, the enables and ``out_valid``. Data of disabled
+sectors is zero, and ``OUT_REG`` loads zeros in every cycle without a result. A bypassed block takes
+count 4. A compressed block whose beat 0 or beat 1 met the clamp register is lost and takes count 0 with
+zero data, whatever the clamp cells passed in the cycle they closed.
+
+Mode controller
+---------------
+
+One state machine on ``clk`` owns ``in_ready``, the bypass select, the clamp register and the tile reset
+(``rst_n`` of every tile). Its inputs are the MODE request bit and ``pwr_cmp_good``, each through its own
+2-flop synchronizer, and a busy flag that is high while any block is in flight. A block is in flight
+from the cycle after its acceptance to the cycle before its result is at the output port. The outputs
+are registered and decoded from the next state, so they change together with the state.
+
+.. list-table:: Controller states and outputs
+   :header-rows: 1
+   :widths: 14 9 9 8 9 51
+
+   * - State
+     - ``in_ready``
+     - Bypass
+     - Clamp
+     - Tile reset
+     - Leaves for
+   * - BYPASS
+     - 1
+     - 1
+     - 1
+     - 1
+     - PG_WAIT when the request is compress and power good is 1
+   * - PG_WAIT
+     - 1
+     - 1
+     - 1
+     - 1
+     - BYPASS on a bypass request, BYP_DRAIN after 64 consecutive cycles of power good (a 0 restarts
+       the count)
+   * - BYP_DRAIN
+     - 0
+     - 1
+     - 1
+     - 1
+     - BYPASS on a bypass request or power good 0, TILE_RESET when no block is in flight
+   * - TILE_RESET
+     - 0
+     - 1
+     - 1
+     - 1
+     - BYPASS on a bypass request or power good 0, COMPRESS after 8 cycles
+   * - COMPRESS
+     - 1
+     - 0
+     - 0
+     - 0
+     - LOSS on power good 0, CMP_DRAIN on a bypass request
+   * - CMP_DRAIN
+     - 0
+     - 0
+     - 0
+     - 0
+     - LOSS on power good 0, BYPASS when no block is in flight
+   * - LOSS
+     - 0
+     - 0
+     - 1
+     - 1
+     - BYPASS when no block is in flight
+
+Conditions are tested in the order given in each row. The sequences are:
+
+* **To compression.** From BYPASS the controller waits in PG_WAIT until power good has been high for 64
+  cycles, while bypass traffic still flows. It then lowers ``in_ready``, drains the bypassed blocks in
+  BYP_DRAIN, holds the tiles in reset for 8 cycles with their clock gates open, and enters COMPRESS
+  with the block number at 0 and the clamps off.
+* **To bypass.** From COMPRESS a bypass request lowers ``in_ready``, and CMP_DRAIN waits until every
+  compressed block has left. BYPASS then turns the clamps on, selects bypass and asserts tile reset in
+  the same cycle.
+* **Power loss.** A fall of power good in COMPRESS or CMP_DRAIN is the only event that skips the drain.
+  LOSS clamps from its first cycle, asserts tile reset and sets the sticky power-loss bit. Every block
+  still in flight leaves as a lost block in its own slot. The controller then returns to BYPASS. The
+  sticky bit clears when the controller next enters COMPRESS.
+
+The applied state is reported in STATUS, never the requested one. STATUS bit 0 is the clamp register,
+bit 1 the sticky power-loss bit, bit 2 is high in every state other than BYPASS and COMPRESS, and bit 3
+is the synchronized power good.
+
+Ring node and crossings
+-----------------------
+
+The ring node is one register stage on ``ring_clk`` (5 ns, asynchronous to ``clk``). It forwards or
+answers every 16-bit packet one cycle after it enters and holds the MODE register, whose bit 0 requests
+bypass (1) or compression (0). The packet format and register table are in the interface specification
+(section Ring).
+
+Every crossing carries a level. The MODE bit crosses to ``clk`` through a 2-flop synchronizer, and each
+STATUS bit crosses to ``ring_clk`` through its own 2-flop synchronizer. There is no toggle or handshake,
+so a reset of either domain alone leaves the two sides agreeing again after a few cycles. A MODE value
+holds for at least one ring cycle, longer than the two core cycles the synchronizer needs, so the
+controller sees every value written. Because the STATUS bits are synchronized one by one, a read can mix
+new and old bits for one ring cycle. Software polls until bit 2 is 0.
+
+Resets
+------
+
+.. list-table:: Reset of each domain alone
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Reset
+     - Mechanism
+     - Effect
+   * - Core (``rst_n``)
+     - asynchronous assert at the port, released through a 2-flop reset synchronizer
+     - ``in_ready`` falls at once (the ``in_ready`` register is ANDed with the synchronized reset).
+       Every ``clk`` register resets synchronously, the controller enters BYPASS with clamps on and tile
+       reset asserted, and blocks in flight are dropped without ``out_valid``. MODE and the ring are
+       untouched, so a compress request re-runs the sequence to compression after release.
+   * - Ring (``ring_rst_n``)
+     - synchronous to ``ring_clk``, timed like a ring input
+     - MODE returns to bypass and the node and its STATUS synchronizers reset. The controller sees a
+       bypass request and drains into BYPASS, so no block is lost. No packet is taken while the reset is
+       low.
+   * - Tiles
+     - the controller's tile reset register, synchronous
+     - asserted in every state but COMPRESS and CMP_DRAIN, so a tile is only reset while its outputs
+       are clamped. All tile clock gates are open in reset, so gated state is reset or overwritten.
+
+Only ``dcc_reset_sync`` has asynchronous flops, because the ASAP7 scan flip-flops have no asynchronous
+reset. Every other flop resets synchronously or, in the data path, has no reset.
+
+
+Tile microarchitecture
+======================
+
+Units
+-----
+
+The tile codes one block every 8 cycles with a fixed latency. Its units are, in data-flow order:
+
+* the beat register and the raw buffers, which store the block for the raw fallback;
+* the dedup unit, which finds each pixel's fragments and pointers as the beats arrive;
+* the predictor and residual unit, with the median edge rule, and the difference unit;
+* the width select, which takes the per-channel maximum width over the block;
+* the offset unit, which forms every pixel's length and the prefix sum of bit offsets, and the total
+  length with its sector count;
+* the packer, which writes one pixel per cycle at its offset into the 768-bit pack buffer;
+* the result stage, which sends the pack buffer or the raw block in two beats.
+
+Storage is flip-flops only and every array holds fewer than 2,000 bits. The raw buffers and the
+per-block stage registers are written through clock gates (``dcc_clock_gate``), since each is written
+once in 8 cycles. The pack buffer is gated by word. The result register is loaded twice and then
+cleared, so the tile drives zeros outside its two result cycles. Each pixel write into the pack buffer
+clears every bit above its own field, and the first write of a block (header, anchor and pixel 0)
+starts at bit 0. No output can carry an older block or power-up state.
+
+Latency and per-block copies
+----------------------------
+
+``blk_valid`` at the tile pins in cycle ``t`` gives ``res_valid`` at the tile pins in cycle ``t + 16``,
+with result beat 1 in ``t + 17``. The latency never depends on the data.
+
+A per-block store is written once per block and read until its last use, so it needs
+``ceil(lifetime / 8)`` copies when blocks arrive 8 cycles apart. For the raw buffers the lifetime is the
+raw window ``W``, from the write of beat 0 to the last raw read, so ``RAW_BUFFERS = ceil(W / 8)``. The
+current tile has ``W = 15``, so ``RAW_BUFFERS`` is 2, which is the module's default value. A hardened
+tile is instantiated without parameter overrides, so a change of ``W`` past 16 must change that
+default. An SVA assertion in the tile checks that no per-block store copy is written before its last
+read.
+
+Pipeline stages
+---------------
+
+The stages run from the pin registers through dedup and prediction, width select and offsets, into
+eight packer cycles (one pixel each, header and anchor with pixel 0) and the two result beats. The only
+per-pixel recurrence is the write of up to 136 bits at an offset into the pack buffer. The offsets of
+all eight pixels are known before packing starts, so that write can be split into an alignment and a
+merge stage without adding cycles per pixel. The stage-by-stage table is given with the tile RTL.
+
+
+Floorplan
+=========
+
+.. note::
+   The sizes in this section are the pre-synthesis plan. They are derived from estimated cell counts
+   and will be replaced by the figures of the first synthesis.
+
+The outline is an L, three tile sites across and three up, with the north-east site notched for the
+color cache. From south to north the rows are tile row 0, spine A, tile row 1, spine C, tile row 2 and
+a control strip. Sites are given as (column, row) from the south-west corner.
+
+.. list-table:: Tile sites
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Site
+     - Tile
+     - Group
+     - Orientation (pin edge)
+   * - (1,0), (2,0)
+     - 0, 2
+     - even
+     - R0 (north, to spine A)
+   * - (1,1), (2,1)
+     - 4, 6
+     - even
+     - MX (south, to spine A)
+   * - (0,0)
+     - 1
+     - odd
+     - R0 (north, to spine A)
+   * - (0,1)
+     - 3
+     - odd
+     - MX (south, to spine A)
+   * - (0,2), (1,2)
+     - 5, 7
+     - odd
+     - MX (south, to spine C)
+
+Every tile has its signal pins on one edge, so one abstract serves every site. A tile has 518 input
+pins (``blk_data``, ``blk_valid``, ``rst_n``, ``scan_en``, ``scan_in``) and 518 output pins plus the
+clock, alternating on M3 and M5.
+
+.. list-table:: Derived sizes (pre-synthesis plan)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure and derivation
+   * - Tile flip-flops
+     - about 6,500 (27% of the 24,000 cells), mostly per-block storage
+   * - Tile cell area
+     - about 4,000 um2 (scan flip-flop 0.36 um2, simple gate about 0.09 um2)
+   * - Tile site
+     - about 7,000 um2 at 58% utilization, 95 um wide by 74 um tall
+   * - Top logic
+     - about 3,100 flip-flops, 4,144 clamps (518 per tile) and the repeaters, about 2,850 um2
+   * - Top-logic regions
+     - 5,100 um2 at 56% utilization, mostly spine A
+   * - Spine A
+     - about 16 um wide, with one row of bump sites on its centerline
+   * - Spine C and other channels
+     - 12 um at most
+   * - Outline bounding box
+     - about 310 um wide (3 x 95 um plus two 12 um channels) and 250 um tall (3 x 74 um, spine A,
+       spine C and the control strip)
+
+Spine A holds the input stage in its east half near the notch, the output stage above columns 1 and 2,
+and the clamps, group ORs and bypass gates of the six tiles that face it. A band along spine C holds
+the clamps and OR of tiles 5 and 7. Block input pins sit on both notch edges with bits ``k`` and
+``k + 512`` on the same edge. Output pins sit on the south edge below columns 1 and 2, straight under the
+output stage. Ring, test and power-control pins sit on the north edge next to the control strip, and
+``clk`` and ``rst_n`` enter at the notch corner.
+
+Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles.
+M8 and M9 carry power only.
+
+.. list-table:: Routing cuts (pre-synthesis plan, M7 ends of M6 runs counted)
+   :header-rows: 1
+   :widths: 46 14 12 14 14
+
+   * - Cut
+     - Layers
+     - Usable
+     - Wires
+     - Load
+   * - Notch south edge across tile 6 to spine A
+     - M7
+     - 1,260
+     - 560
+     - 44%
+   * - Notch west edge down the column 1 and 2 channel
+     - M3, M5, M7
+     - 1,300
+     - 470
+     - 36%
+   * - Spine A between columns 0 and 1
+     - M6, spine
+     - 2,300
+     - 1,550
+     - 67%
+   * - Spine A between columns 1 and 2
+     - M6, spine
+     - 2,300
+     - 1,550
+     - 67%
+   * - Spine A to spine C
+     - M3, M5, M7
+     - 1,900
+     - 1,032
+     - 54%
+   * - Output stage to the south edge
+     - M7
+     - 2,520
+     - 1,032
+     - 41%
+
+The floorplan is accepted only after a global route of the top on the tile abstracts shows no overflow.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Use
+   * - func
+     - clk 0.943 ns, ring_clk 5 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+     - compression, with the controller's outputs live and timed
+   * - bypass
+     - clk 0.943 ns, ring_clk 5 ns
+     - ``scan_en`` 0, ``scan_mode`` 0, bypass 1, clamp 1
+     - PD_CMP off, raw pass-through
+   * - shift
+     - clk 10 ns, ring_clk 10 ns
+     - ``scan_en`` 1, ``scan_mode`` 1
+     - scan shift
+
+The tile has the func and shift modes. Setup uncertainty is 30 ps and hold uncertainty 8 ps. The port
+budgets are 380 ps on ``in_valid`` and ``in_data``, 520 ps on ``in_ready`` and the ``out_*`` ports, and
+2.2 ns on the ring ports, ``ring_rst_n`` included. ``clk`` and ``ring_clk`` are asynchronous, and the
+only paths between them are the level synchronizers.
+
+
+Partition timing budgets
+========================
+
+Two paths cross the tile boundary in every cycle. Both run about 400 um of repeated top wiring at the
+far tiles (tiles 5 and 7 through the column 0 and 1 channel and spine C), at about 35 ps per 100 um at
+SS. The tile registers its pins on both sides, so its share of each path is short. We give the top
+540 ps of each path and the tile the rest of the period after uncertainty,
+``943 - 30 - 540 = 373 ps``.
+
+.. list-table:: Group bus path, ``IN_REG`` or hold register to the tile's pin register
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Element
+     - Top (ps)
+     - Tile (ps)
+   * - Clock to output of ``IN_REG`` or the hold register
+     - 55
+     -
+   * - Group bus select (AND-OR)
+     - 30
+     -
+   * - 400 um repeated wire and fanout to four tiles
+     - 185
+     -
+   * - Clock skew between the top tree and the tile's insertion
+     - 60
+     -
+   * - Pin buffer and wire to the pin register, setup
+     -
+     - 70
+   * - Estimate
+     - 330
+     - 70
+   * - Budget
+     - 540
+     - 373
+
+.. list-table:: Result path, tile output register to the output-stage hold register or ``OUT_REG``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Element
+     - Top (ps)
+     - Tile (ps)
+   * - Clock to output of the result register, wire to the pin
+     -
+     - 75
+   * - Clamp AND2
+     - 25
+     -
+   * - Group OR of four tiles and the bypass gate
+     - 45
+     -
+   * - 400 um repeated wire
+     - 140
+     -
+   * - Group select and sector mask in the output stage, setup
+     - 70
+     -
+   * - Clock skew between the tile's insertion and the top tree
+     - 60
+     -
+   * - Estimate
+     - 340
+     - 75
+   * - Budget
+     - 540
+     - 373
+
+The tile is therefore constrained with an input delay of 540 ps (max) and 0 (min) on ``blk_valid``,
+``blk_data`` and ``rst_n``, and an output delay of 540 ps (max) and 0 (min) on ``res_valid``,
+``res_count`` and ``res_data``, all against its ``clk``. The top side keeps about 200 ps above its
+estimate for detours round the notch corner and under the M8 and M9 straps. Flat timing across both
+levels checks the sum. It does not yet cover the two rails at different voltages, which the design
+review lists.
+
+
+Power intent
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Domain
+     - Supply
+     - Nominal
+     - Contents
+   * - PD_TOP
+     - VDD
+     - 0.7 V
+     - the top level, clamps included, always on
+   * - PD_CMP
+     - VDD_CMP
+     - 0.7 V
+     - the eight tiles, switched off by the board regulator
+
+VSS is shared and joined in metal. Isolation is the design's own clamp cells in PD_TOP, one AND2 to 0 for
+every tile output bit (``res_valid``, ``res_count``, ``res_data`` and ``scan_out``), enabled as in the
+clamp table above. Both rails are nominally 0.7 V, so no level shifters are needed, and there is no
+on-die switch. Tile inputs need no isolation because the top always drives them.
+
+The static IR-drop limit of 3% at 1.25 times the peak workload's power is 2.4% at the measured power.
+The drops of the two levels add, so the tile gets 0.5% and the top 1.9%, on VDD as on VDD_CMP. The
+peak workload is random colors with four unique fragments per pixel and every tile busy.
+
+
+Test
+====
+
+Scan chains stay within one power domain and one clock.
+
+.. list-table:: Scan chains (``scan_in`` and ``scan_out`` bit)
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Bits
+     - Clock
+     - Contents
+   * - 0 to 3
+     - clk
+     - top flops in PD_TOP
+   * - 4
+     - ring_clk
+     - ring node flops
+   * - ``5 + 2i + k``
+     - clk
+     - chain ``k`` (0 or 1) of tile ``i``, in PD_CMP
+
+Shift runs at 100 MHz on both clock ports. ``scan_en`` is also the test enable of every clock gate.
+Tile scan outputs pass the tile clamps like every other tile output. In scan mode the clamp enable
+follows ``~pwr_cmp_good`` at the port rather than the controller's clamp register, whose flops are
+shifting. The top chains therefore shift with PD_CMP off (tile chains read 0), and the tile chains can
+be read when PD_CMP is on.
+
+The reference model's tests (pytest) cover the format and the top's port behaviour, and the generator
+``model/make_vectors.py`` writes the encoder vectors in ``tests/cases/``. The self-checking testbench
+compares every output bit in every cycle against its own encoder and reports its runs by name.
