@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+STAMP := flow/stamp.sh
+
+.PHONY: all synth synth-tile synth-top ci ci-bench ci-flow ci-top signoff views test-model FORCE
+all: synth
+
+FORCE:
+
+# Stamps hold content hashes, so make must never delete one as an intermediate file.
+.PRECIOUS: build/%.hash build/%/report.hash
+
+# SOURCES
+WRAPPER_RTL := rtl/dcc_clock_gate.sv rtl/dcc_sync.sv rtl/dcc_reset_sync.sv rtl/dcc_clamp.sv
+TILE_RTL := $(sort $(wildcard rtl/dcc_tile*.sv)) $(WRAPPER_RTL)
+TOP_RTL := $(sort $(wildcard rtl/dcc_top*.sv)) $(TILE_RTL)
+TILE_VIEWS := $(wildcard build/dcc_tile/dcc_tile.lef build/dcc_tile/dcc_tile_*.lib)
+
+# ORFS SYNTHESIS
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command line. DFFHQx4 is
+# barred because it has no scan twin, which leaves every flop on DFFHQN for the SDFH swap.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs
+ORFS_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+
+synth: synth-tile synth-top
+synth-tile: build/dcc_tile/synth.v build/dcc_tile/synth_report.txt
+synth-top: build/dcc_top/synth.v build/dcc_top/synth_report.txt
+
+build/dcc_tile/synth.hash: $(TILE_RTL) flow/dcc_tile/config.mk flow/synth/keep_cells.tcl FORCE
+	@$(STAMP) $@ -t "$(DONT_USE_CELLS)" $(filter-out FORCE,$^)
+
+build/dcc_top/synth.hash: $(TOP_RTL) $(TILE_VIEWS) flow/dcc_top/config.mk flow/synth/keep_cells.tcl \
+  flow/synth/dcc_top.canonicalize.tcl FORCE
+	@$(STAMP) $@ -t "$(DONT_USE_CELLS)" $(filter-out FORCE,$^)
+
+build/dcc_tile/synth.v: build/dcc_tile/synth.hash
+	@test -n "$(wildcard rtl/dcc_tile*.sv)" || { echo "synth-tile: no tile RTL (rtl/dcc_tile*.sv)" >&2; exit 1; }
+	$(call ORFS,dcc_tile) clean_synth
+	$(call ORFS,dcc_tile) $(call ORFS_RESULTS,dcc_tile)/1_2_yosys.v
+	cp $(call ORFS_RESULTS,dcc_tile)/1_2_yosys.v $@
+
+build/dcc_top/synth.v: build/dcc_top/synth.hash
+	@test -n "$(wildcard rtl/dcc_top*.sv)" || { echo "synth-top: no top RTL (rtl/dcc_top*.sv)" >&2; exit 1; }
+	$(call ORFS,dcc_top) clean_synth
+	$(call ORFS,dcc_top) $(call ORFS_RESULTS,dcc_top)/1_2_yosys.v
+	cp $(call ORFS_RESULTS,dcc_top)/1_2_yosys.v $@
+
+# SYNTHESIS REPORT
+# Cell counts and the worst path at the WC corner with the functional constraints, before placement.
+# It runs in sta, which links a black-boxed tile where openroad would want its LEF.
+build/%/report.hash: build/%/synth.v flow/synth/report.tcl $(wildcard constraints/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/synth_report.txt: build/%/report.hash
+	$(call ORFS,$*) run OPENROAD_EXE=$(shell command -v sta) RUN_SCRIPT=flow/synth/report.tcl \
+	  RUN_LOG_NAME_STEM=synth_report SYNTH_NETLIST=build/$*/synth.v REPORT_FILE=$@
+
+# PLACE AND ROUTE
+# flow/pnr.mk provides the stages, with place-tile (the tile through global placement), final-tile,
+# final-top, views-tile and views-top as the targets that this file names.
+ifneq ($(wildcard flow/pnr.mk),)
+include flow/pnr.mk
+else
+.PHONY: place-tile final-tile final-top views-tile views-top
+place-tile final-tile final-top views-tile views-top:
+	@echo "$@: the place-and-route stages (flow/pnr.mk) are not written yet" >&2
+	@exit 1
+endif
+
+# CONTINUOUS INTEGRATION
+ci: test-model ci-bench ci-flow ci-top
+
+ci-bench:
+	$(SIGNOFF) run signoff/dcc_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dcc_top.toml --only lock,design,bench
+
+ci-top: synth-top
+	$(SIGNOFF) run signoff/dcc_top.toml --early build/dcc_top/synth.v
+
+# The early sign-off run fails on an unconstrained endpoint or a constraint that matches nothing. The
+# placement stage itself stops on an illegal macro or an unconnected supply.
+TILE_PLACED ?= build/dcc_tile/place_gp.odb
+ci-flow: synth-tile
+	$(MAKE) --no-print-directory place-tile
+	$(SIGNOFF) run signoff/dcc_tile.toml --early $(TILE_PLACED)
+
+# SIGN-OFF
+.PHONY: signoff-tile signoff-top signoff-scripts
+signoff: signoff-tile signoff-top signoff-scripts
+
+signoff-tile: final-tile
+	$(SIGNOFF) run signoff/dcc_tile.toml
+
+signoff-top: final-top signoff-tile
+	$(SIGNOFF) run signoff/dcc_top.toml
+
+signoff-scripts:
+	@echo "signoff: flat timing, the clamp check, the power-off, scan and reset simulations," \
+	  "the SLVT share and the IR maps have no scripts yet" >&2
+	@exit 1
+
+# HAND-OFF VIEWS
+views: views-tile views-top
+
+# MODEL
+test-model:
+	$(PYTHON) -m pytest -q model/tests
