@@ -454,7 +454,7 @@ parameter overrides.
    * - ``rst_n``
      - in
      - 1
-     - synchronous active-low reset from a register of the top's mode controller
+     - synchronous active-low reset from a register of the top's mode controller, registered at the pin, so it acts one cycle after the pin
    * - ``blk_valid``
      - in
      - 1

@@ -434,11 +434,53 @@ read.
 Pipeline stages
 ---------------
 
-The stages run from the pin registers through dedup and prediction, width select and offsets, into
-eight packer cycles (one pixel each, header and anchor with pixel 0) and the two result beats. The only
-per-pixel recurrence is the write of up to 136 bits at an offset into the pack buffer. The offsets of
-all eight pixels are known before packing starts, so that write can be split into an alignment and a
-merge stage without adding cycles per pixel. The stage-by-stage table is given with the tile RTL.
+Cycle 0 is the cycle in which ``blk_valid`` is high at the tile pins. Pixel ``p`` passes read (cycle
+``2 + p``), fetch (``3 + p``), compress (``4 + p``), place (``5 + p``), align (``6 + p``) and merge
+(``7 + p``), so the packer takes one pixel per cycle and no stage holds two blocks.
+
+.. list-table:: Tile pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - Beat 0 is captured in the 512-bit beat register through a clock gate.
+   * - 1
+     - Row 0: raw buffer low half written, dedup (pointers and new-fragment flags), difference width
+       data, left residuals of pixels 1 to 3. The row 0 store takes the first fragments for the
+       predictor.
+   * - 2
+     - Row 1 on the same hardware: raw high half, dedup, difference width data, the upper residual of
+       pixel 4 and the median residuals of pixels 5 to 7. Pixel 0 is read from the raw buffer.
+   * - 3
+     - Width select (per-channel widths 0 to 8, ``W`` and the fragment prefix sums). Fetch of pixel 0.
+   * - 4
+     - Products ``W`` times the prefix sums, and ``W``, ``2W`` and ``3W`` for the place stage.
+   * - 5
+     - Offsets ``48 + 6p + W M_p``, the total length and the sector count are stored.
+   * - 6 to 13
+     - Align, one pixel per cycle: shift within a 64-bit word and decode the word selects. Pixel 0
+       also carries the header and the anchor.
+   * - 7 to 14
+     - Merge: pixel ``p`` is written into the pack buffer at the end of cycle ``7 + p``.
+   * - 15
+     - The result register loads beat 0 (pack buffer, or the raw low half for a count of 4). A 256-bit
+       hold register keeps pack buffer bits 767 to 512, because the next block's first write clears
+       the buffer at the same clock edge.
+   * - 16
+     - ``res_valid`` and ``res_count`` at the pins, and the result register loads beat 1.
+   * - 17
+     - Beat 1 at the pins, and the result register is cleared.
+
+The raw window runs from the beat 0 write at the end of cycle 1 to the last raw read in cycle 16, so
+``W = 15`` and two raw buffers suffice. Every other per-block store lives 8 cycles or less and has one
+copy. Difference fragments are computed again from the raw buffer at fetch rather than stored, which
+keeps the tile at about 5,700 flip-flops instead of the planned 6,500.
+
+The tile reset ``rst_n`` is registered at the pin like the block beats, so its fan-out to the clock
+gates and control flops starts a cycle. The controller holds it for 8 cycles, so the extra cycle costs
+nothing.
 
 
 Floorplan
