@@ -1,0 +1,146 @@
+# PLACE AND ROUTE
+# Each stage is one openroad session that reads the database of the stage before and writes its own.
+# A stage reruns when the content of one of its inputs changes (flow/stamp.sh).
+OPENROAD ?= openroad
+PNR := flow/pnr
+TILE := build/dcc_tile
+TOP := build/dcc_top
+TILE_SDC := constraints/dcc_tile.func.sdc
+TOP_SDC := constraints/dcc_top.func.sdc
+TILE_CONSTRAINTS = $(wildcard constraints/dcc_tile.*.sdc) constraints/analysis.sdc
+TOP_CONSTRAINTS = $(wildcard constraints/dcc_top.*.sdc) constraints/analysis.sdc
+POWER_TOML := signoff/dcc_top.power.toml
+
+TILE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC)
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE)/dcc_tile.lef \
+  TILE_LIB=$(TILE)/dcc_tile_slow.lib POWER_TOML=$(POWER_TOML)
+
+# $(1) environment, $(2) script, $(3) log
+define openroad_stage
+	@mkdir -p $(dir $(3))
+	@echo "openroad $(2) > $(3)"
+	@start=$$(date +%s); $(1) $(OPENROAD) -threads $(THREADS) -no_init -exit $(2) > $(3) 2>&1 \
+	  || { tail -n 40 $(3); echo "$(2) failed, log in $(3)" >&2; exit 1; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: floorplan-tile place-tile detail-place-tile groute-tile views-tile final-tile
+.PHONY: floorplan-top place-top groute-top images-top views-top final-top
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+# TILE STAGES
+floorplan-tile: $(TILE)/pdn.odb
+place-tile: $(TILE)/place_gp.odb
+detail-place-tile: $(TILE)/place.odb
+groute-tile: $(TILE)/groute.odb
+views-tile: $(TILE)/dcc_tile.lef
+
+$(TILE)/floorplan.hash: $(TILE)/synth.v $(TILE_CONSTRAINTS) $(PNR)/platform.tcl $(PNR)/tile/floorplan.tcl \
+  flow/scan/swap_flops.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/floorplan.odb: $(TILE)/floorplan.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/floorplan.tcl,$(TILE)/logs/floorplan.log)
+
+$(TILE)/pins.hash: $(TILE)/floorplan.odb $(PNR)/tile/pins.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/pins.odb: $(TILE)/pins.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/pins.tcl,$(TILE)/logs/pins.log)
+
+$(TILE)/pdn.hash: $(TILE)/pins.odb $(PNR)/tile/pdn.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/pdn.odb: $(TILE)/pdn.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/pdn.tcl,$(TILE)/logs/pdn.log)
+
+$(TILE)/place_gp.hash: $(TILE)/pdn.odb $(TILE_CONSTRAINTS) $(PNR)/tile/global_place.tcl $(PNR)/checks.tcl \
+  flow/scan/stitch_chains.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/place_gp.odb: $(TILE)/place_gp.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/global_place.tcl,$(TILE)/logs/global_place.log)
+
+$(TILE)/place.hash: $(TILE)/place_gp.odb $(PNR)/detail_place.tcl $(PNR)/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/place.odb: $(TILE)/place.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/detail_place.tcl,$(TILE)/logs/detail_place.log)
+
+$(TILE)/groute.hash: $(TILE)/place.odb $(PNR)/tile/global_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/groute.odb: $(TILE)/groute.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/global_route.tcl,$(TILE)/logs/global_route.log)
+
+# Each timing view is written in a session of its own, with one corner loaded.
+$(TILE)/views.hash: $(TILE)/place.odb $(TILE_CONSTRAINTS) $(PNR)/tile/abstract.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/dcc_tile.lef: $(TILE)/views.hash
+	$(call openroad_stage,CORNER=SS $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_slow.log)
+	$(call openroad_stage,CORNER=TT $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_typical.log)
+	$(call openroad_stage,CORNER=FF $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_fast.log)
+$(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib: $(TILE)/dcc_tile.lef
+
+# TOP STAGES
+floorplan-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb
+groute-top: $(TOP)/groute.odb
+images-top: $(TOP)/floorplan.png
+
+$(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_CONSTRAINTS) $(TILE)/dcc_tile.lef $(TILE)/dcc_tile_slow.lib \
+  $(PNR)/platform.tcl $(PNR)/top/floorplan.tcl flow/scan/swap_flops.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
+
+$(TOP)/pins.hash: $(TOP)/floorplan.odb $(PNR)/top/pins.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/pins.odb: $(TOP)/pins.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/pins.tcl,$(TOP)/logs/pins.log)
+
+# The grid stage also writes the bump map, $(POWER_TOML), which is committed.
+$(TOP)/pdn.hash: $(TOP)/pins.odb $(PNR)/top/pdn.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/pdn.odb: $(TOP)/pdn.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/pdn.tcl,$(TOP)/logs/pdn.log)
+
+$(TOP)/place_gp.hash: $(TOP)/pdn.odb $(TOP_CONSTRAINTS) $(PNR)/top/global_place.tcl $(PNR)/checks.tcl \
+  flow/scan/stitch_chains.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/place_gp.odb: $(TOP)/place_gp.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_place.tcl,$(TOP)/logs/global_place.log)
+
+$(TOP)/place.hash: $(TOP)/place_gp.odb $(PNR)/detail_place.tcl $(PNR)/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/place.odb: $(TOP)/place.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/detail_place.tcl,$(TOP)/logs/detail_place.log)
+
+# The global route writes its database before it judges the overflow, so the pictures can be
+# drawn from a rejected floorplan too.
+$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/groute.odb: $(TOP)/groute.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_route.tcl,$(TOP)/logs/global_route.log)
+
+$(TOP)/floorplan.png: $(PNR)/top/images.tcl FORCE
+	@test -f $(TOP)/groute.odb || { echo "images-top: run groute-top first" >&2; exit 1; }
+	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(PNR)/top/images.tcl \
+	  > $(TOP)/logs/images.log 2>&1 || { tail -n 20 $(TOP)/logs/images.log; exit 1; }
+	@echo "images: $(TOP)/floorplan.png $(TOP)/congestion.png"
+
+# FLOORPLAN CHECK
+# Holds the placed databases and the flow settings to the floorplan and scan targets.
+TILE_CHECK_DB ?= $(TILE)/place.odb
+TOP_CHECK_DB ?= $(TOP)/place.odb
+check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan-tile:
+	LEVEL=dcc_tile DB=$(TILE_CHECK_DB) $(OPENROAD) -no_init -exit flow/check/floorplan.tcl
+check-floorplan-top:
+	LEVEL=dcc_top DB=$(TOP_CHECK_DB) POWER_TOML=$(POWER_TOML) $(OPENROAD) -no_init -exit flow/check/floorplan.tcl
+
+# The check must fail on the copy of the placed top that tests/cases/floorplan_damage.tcl damages.
+check-floorplan-bad:
+	SOURCE_DB=$(TOP)/place.odb DAMAGED_DB=$(TOP)/damaged.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_damage.tcl
+	@if LEVEL=dcc_top DB=$(TOP)/damaged.odb POWER_TOML=$(POWER_TOML) $(OPENROAD) -no_init -exit \
+	  flow/check/floorplan.tcl; then echo "check-floorplan-bad: the check passed a damaged floorplan" >&2; exit 1; \
+	  else echo "check-floorplan-bad: the check failed the damaged floorplan, as it must"; fi
+
+# LATER STAGES
+final-tile final-top views-top:
+	@echo "$@: clock tree and detailed routing are not written yet" >&2
+	@exit 1

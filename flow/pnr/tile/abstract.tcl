@@ -1,0 +1,18 @@
+source [file dirname [info script]]/../platform.tcl
+
+read_db $build_dir/place.odb
+set ::sdc_ideal_drivers 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW
+# One corner is loaded in this session, so the view carries its own
+# clock-to-output and not the slowest one.
+set view [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name dcc_tile_$view -cell_name dcc_tile $build_dir/dcc_tile_$view.lib
+
+# ABSTRACT
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/dcc_tile.lef
+}

@@ -1,0 +1,240 @@
+source [file dirname [info script]]/../platform.tcl
+
+read_platform_lefs
+read_lef $::env(TILE_LEF)
+read_verilog $build_dir/synth.v
+link_design dcc_top
+source [file dirname [info script]]/../../scan/swap_flops.tcl
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# TILE FOOTPRINT
+set tile_master [[ord::get_db] findMaster dcc_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[$inst getMaster] eq $tile_master ? [$inst getName] : [continue]}
+}]]
+if {[llength $tiles] != 8} {
+  error "expected 8 dcc_tile instances, found [llength $tiles]"
+}
+
+# CELL GROUPS
+# The clamps of tiles 5 and 7 and the OR that joins them go to the band in
+# spine C, the ring node to the control strip, and the rest to spine A.
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+proc drivers_of {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [$source getInst]
+      }
+    }
+    lappend drivers $driver
+  }
+  return $drivers
+}
+proc sinks_of {inst} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+        lappend sinks [$sink getInst]
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+set band_cells {}
+foreach name {u_tile_5 u_tile_7} {
+  lappend band_cells {*}[sinks_of [$block findInst $name]]
+}
+set band_cells [lsort -unique $band_cells]
+foreach candidate [lsort -unique [concat {*}[lmap inst $band_cells {sinks_of $inst}]]] {
+  if {[lsearch -exact $band_cells $candidate] < 0
+      && [llength [lmap driver [drivers_of $candidate] {expr {[lsearch -exact $band_cells $driver] < 0 ? $driver : [continue]}}]] == 0} {
+    lappend band_cells $candidate
+  }
+}
+
+set control_cells [lmap cell [all_registers -clock ring_clk -cells] {
+  sta::sta_to_db_inst $cell
+}]
+
+set spine_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [lsearch -exact $band_cells $inst] < 0 && [lsearch -exact $control_cells $inst] < 0} {
+    lappend spine_cells $inst
+  }
+}
+set band_area [cell_area $band_cells]
+set control_area [cell_area $control_cells]
+set spine_area [cell_area $spine_cells]
+
+# Every signal port gets a buffer at placement, and those land in spine A.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_count [llength [$block getBTerms]]
+set port_buffer_area [expr {$port_count * [um [$port_buffer getWidth]] * [um [$port_buffer getHeight]]}]
+
+# Repeaters are not in the synthesized netlist either. Placement added 41%
+# to the cell area of spine A when it was 13.5 um tall and 24% at 18.9 um
+# (buffers of timing-driven placement and wire repeaters on the buses, the
+# clamp enables and scan_en), so spine A is sized with 30% for them.
+set repeater_allowance 0.30
+set spine_area [expr {($spine_area + $port_buffer_area) * (1 + $repeater_allowance)}]
+
+# SIZES
+# Every x below is a multiple of 0.432 um (site, M3 and M5 pitches) and
+# every y a multiple of 0.54 um (two rows), so the tiles sit on track.
+set utilization 0.56
+set channel 11.664           ;# widest plain channel within 12 um
+set spine_c 11.88            ;# 12 um channel on the row grid
+set halo 0.54
+set margin_x 1.296
+set margin_y 1.08
+set pin_band 1.08
+set row 0.27
+
+set die_width [expr {2 * $margin_x + 3 * $tile_width + 2 * $channel}]
+set spine_a_rows_width [expr {$die_width - 2 * $margin_x}]
+set spine_a_rows [expr {int(ceil($spine_area / $utilization / $spine_a_rows_width / (2 * $row))) * 2 * $row}]
+set spine_a [expr {$spine_a_rows + 2 * $halo}]
+
+set band_width [expr {2 * $tile_width + $channel}]
+set band_rows [expr {int(ceil($band_area / $utilization / $band_width / $row)) * $row}]
+if {$band_rows + 2 * $halo > $spine_c} {
+  error "spine C band needs $band_rows um, more than the channel holds"
+}
+
+set control_rows [expr {16 * $row}]   ;# room for one pair of M8 straps
+set control_width [expr {ceil($control_area / $utilization / $control_rows / 0.432) * 0.432}]
+if {$control_width > $tile_width} {
+  set control_width $tile_width
+  set control_rows [expr {ceil($control_area / $utilization / $control_width / $row) * $row}]
+}
+
+proc column_x {column} {
+  return [expr {$::margin_x + $column * ($::tile_width + $::channel)}]
+}
+set row_y(0) $margin_y
+set spine_a_y [expr {$row_y(0) + $tile_height}]
+set row_y(1) [expr {$spine_a_y + $spine_a}]
+set spine_c_y [expr {$row_y(1) + $tile_height}]
+set row_y(2) [expr {$spine_c_y + $spine_c}]
+set control_y [expr {$row_y(2) + $tile_height + $halo}]
+set die_height [expr {$control_y + $control_rows + $pin_band}]
+set notch_x [column_x 2]
+set notch_y $row_y(2)
+set die_area [expr {$die_width * $die_height}]
+set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
+
+puts [format "TOP CELLS: spine A %d cells, %d port buffers and %.0f%% for repeaters %.1f um2, spine C band %d cells %.1f um2, control strip %d cells %.1f um2" \
+  [llength $spine_cells] $port_count [expr {100 * $repeater_allowance}] $spine_area [llength $band_cells] $band_area [llength $control_cells] $control_area]
+puts [format "TOP SIZE: tile site %.3f x %.3f um, channels %.3f um, spine C %.3f um, halo %.2f um" \
+  $tile_width $tile_height $channel $spine_c $halo]
+puts [format "TOP SIZE: spine A %.3f um = rows %.3f x %.3f um (%.1f um2 at %.0f%% needs %.1f um2) + 2 x halo" \
+  $spine_a $spine_a_rows_width $spine_a_rows [expr {$spine_a_rows_width * $spine_a_rows}] \
+  [expr {100 * $utilization}] [expr {$spine_area / $utilization}]]
+puts [format "TOP SIZE: spine C band %.3f x %.3f um (%.1f um2 for %.1f um2), control strip %.3f x %.3f um (%.1f um2 for %.1f um2)" \
+  $band_width $band_rows [expr {$band_width * $band_rows}] [expr {$band_area / $utilization}] \
+  $control_width $control_rows [expr {$control_width * $control_rows}] [expr {$control_area / $utilization}]]
+puts [format "TOP SIZE: bounding box %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f), L area %.1f um2" \
+  $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y \
+  [expr {$die_area - $notch_area}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# TILES
+# MX tiles face south, so tiles 3 to 7 turn their pin edge to a spine.
+foreach {name column row_index orientation} {
+  u_tile_0 1 0 R0
+  u_tile_1 0 0 R0
+  u_tile_2 2 0 R0
+  u_tile_3 0 1 MX
+  u_tile_4 1 1 MX
+  u_tile_5 0 2 MX
+  u_tile_6 2 1 MX
+  u_tile_7 1 2 MX
+} {
+  place_macro -macro_name $name -location [list [column_x $column] $row_y($row_index)] -orientation $orientation -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+}
+
+# ROWS
+# Rows exist only in the top-logic regions, so the channels stay plain.
+set orient_at {}
+foreach old_row [$block getRows] {
+  dict set orient_at [lindex [$old_row getOrigin] 1] [$old_row getOrient]
+  set site [$old_row getSite]
+  odb::dbRow_destroy $old_row
+}
+proc add_rows {name x1 y1 x2 y2} {
+  set site_width [$::site getWidth]
+  set count [expr {([dbu $x2] - [dbu $x1]) / $site_width}]
+  set index 0
+  for {set y [dbu $y1]} {$y + [$::site getHeight] <= [dbu $y2]} {incr y [$::site getHeight]} {
+    odb::dbRow_create $::block ${name}_$index $::site [dbu $x1] $y [dict get $::orient_at $y] HORIZONTAL $count $site_width
+    incr index
+  }
+}
+set spine_a_box [list $margin_x [expr {$spine_a_y + $halo}] [expr {$die_width - $margin_x}] [expr {$row_y(1) - $halo}]]
+set band_box [list [column_x 0] [expr {$row_y(2) - $halo - $band_rows}] [expr {[column_x 1] + $tile_width}] [expr {$row_y(2) - $halo}]]
+set control_box [list $margin_x $control_y [expr {$margin_x + $control_width}] [expr {$control_y + $control_rows}]]
+add_rows spine_a {*}$spine_a_box
+add_rows spine_c_band {*}$band_box
+add_rows control_strip {*}$control_box
+
+# FENCES
+foreach {name box cells} [list spine_c_band $band_box $band_cells control_strip $control_box $control_cells] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+
+# NOTCH KEEP-OUT
+set notch_box [lmap value [list $notch_x $notch_y $die_width $die_height] {dbu $value}]
+odb::dbBlockage_create $block {*}$notch_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
+}
+
+# WELL TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,172 @@
+source [file dirname [info script]]/../platform.tcl
+
+read_db $build_dir/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# GLOBAL ROUTE
+# Signals stay on M7 and below. M8 and M9 carry power only. A floorplan
+# whose overflow ten rounds of rip-up do not clear is rejected, which
+# bounds the stage at about a quarter of an hour.
+set adjustment 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $adjustment
+file delete -force $build_dir/congestion.rpt
+global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+write_db $build_dir/groute.odb
+
+# OVERFLOW
+set overflow 0
+set congested 0
+if {[file exists $build_dir/congestion.rpt]} {
+  set congestion [open $build_dir/congestion.rpt]
+  while {[gets $congestion line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+      incr overflow $amount
+      incr congested
+    }
+  }
+  close $congestion
+}
+puts "OVERFLOW: $overflow on $congested congested gcells"
+
+# CUT LOADS
+# A cut is a line across the floorplan, made of pieces, each with the
+# layers that wires may use there. Wires are the route guides that cross
+# the line, and usable tracks are those the power grid and the tile
+# obstructions leave free, less the router's layer adjustment.
+proc tile_box {index} {
+  set box [[[ord::get_db_block] findInst u_tile_$index] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set gcell [[$block getGCellGrid] getGridX]
+set gcell_step [expr {[lindex $gcell 1] - [lindex $gcell 0]}]
+proc on_gcell_edge {value} {
+  return [expr {int(round(double($value) / $::gcell_step)) * $::gcell_step}]
+}
+
+set blockers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        dict lappend blockers [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer [lsort -unique [lmap obstruction [[$inst getMaster] getObstructions] {[$obstruction getTechLayer] getName}]] {
+    dict lappend blockers $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc usable_tracks {layer axis line low high} {
+  set track_grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  set positions [expr {$axis eq "y" ? [$track_grid getGridX] : [$track_grid getGridY]}]
+  set rects {}
+  foreach rect [expr {[dict exists $::blockers $layer] ? [dict get $::blockers $layer] : {}}] {
+    lassign $rect x1 y1 x2 y2
+    if {$axis eq "y" && $y1 < $line && $y2 > $line} {
+      lappend rects [list $x1 $x2]
+    } elseif {$axis eq "x" && $x1 < $line && $x2 > $line} {
+      lappend rects [list $y1 $y2]
+    }
+  }
+  set free 0
+  foreach position $positions {
+    if {$position < $low || $position > $high} {
+      continue
+    }
+    set blocked 0
+    foreach span $rects {
+      if {$position >= [lindex $span 0] && $position <= [lindex $span 1]} {
+        set blocked 1
+        break
+      }
+    }
+    incr free [expr {!$blocked}]
+  }
+  return [expr {int($free * (1 - $::adjustment))}]
+}
+
+proc crossing_wires {layers axis line low high} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni $layers} {
+        continue
+      }
+      set box [$guide getBox]
+      if {$axis eq "y"} {
+        set across [expr {[$box yMin] < $line && [$box yMax] > $line}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        set across [expr {[$box xMin] < $line && [$box xMax] > $line}]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$across && $centre >= $low && $centre <= $high} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# A cut along y is a horizontal line at y = line, crossed by vertical wires.
+lassign [tile_box 0] t0x1 t0y1 t0x2 t0y2
+lassign [tile_box 1] t1x1 t1y1 t1x2 t1y2
+lassign [tile_box 2] t2x1 t2y1 t2x2 t2y2
+lassign [tile_box 3] t3x1 t3y1 t3x2 t3y2
+lassign [tile_box 4] t4x1 t4y1 t4x2 t4y2
+lassign [tile_box 6] t6x1 t6y1 t6x2 t6y2
+set spine_a [list [expr {$t0y2 + 1}] [expr {$t4y1 - 1}]]
+set cuts [list \
+  "notch south edge across tile 6" y [on_gcell_edge [expr {($t6y1 + $t6y2) / 2}]] \
+    [list [list M7 $t6x1 $t6x2]] \
+  "notch west edge down the column 1/2 channel and tile 4" y [on_gcell_edge [expr {($t4y1 + $t4y2) / 2}]] \
+    [list [list M7 $t4x1 $t4x2] [list {M3 M5 M7} $t4x2 $t6x1]] \
+  "spine A between columns 0 and 1" x [on_gcell_edge [expr {($t1x2 + $t0x1) / 2}]] \
+    [list [list M6 $t1y1 $t3y2] [list {M2 M4} {*}$spine_a]] \
+  "spine A between columns 1 and 2" x [on_gcell_edge [expr {($t0x2 + $t2x1) / 2}]] \
+    [list [list M6 $t0y1 $t4y2] [list {M2 M4} {*}$spine_a]] \
+  "spine A to spine C, column 0/1 channel and tile 3" y [on_gcell_edge [expr {($t3y1 + $t3y2) / 2}]] \
+    [list [list M7 $t3x1 $t3x2] [list {M3 M5 M7} $t3x2 $t4x1]] \
+  "output stage to the south edge across tiles 0 and 2" y [on_gcell_edge [expr {($t0y1 + $t0y2) / 2}]] \
+    [list [list M7 $t0x1 $t0x2] [list {M3 M5 M7} $t0x2 $t2x1] [list M7 $t2x1 $t2x2]] \
+]
+set report [open $build_dir/cut_loads.txt w]
+puts $report [format "%-56s %-12s %8s %6s %6s" Cut Layers Usable Wires Load]
+foreach {name axis line pieces} $cuts {
+  set usable 0
+  set wires 0
+  set layer_names {}
+  foreach piece $pieces {
+    lassign $piece layers low high
+    foreach layer $layers {
+      incr usable [usable_tracks $layer $axis $line $low $high]
+    }
+    incr wires [crossing_wires $layers $axis $line $low $high]
+    lappend layer_names {*}$layers
+  }
+  set row [format "%-56s %-12s %8d %6d %5.0f%%" $name [join [lsort -unique $layer_names] ,] $usable $wires [expr {100.0 * $wires / max($usable, 1)}]]
+  puts $report $row
+  puts "CUT: $row"
+}
+close $report
+
+if {$overflow > 0} {
+  error "global route overflow $overflow, the floorplan is not accepted"
+}

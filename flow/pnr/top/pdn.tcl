@@ -1,0 +1,279 @@
+source [file dirname [info script]]/../platform.tcl
+
+read_db $build_dir/pins.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# SUPPLY NETS
+# Top cells and taps are on VDD, the tiles on VDD_CMP, and VSS is common.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_CMP -inst_pattern {u_tile_.*} -pin_pattern {^VDD_CMP$} -power
+add_global_connection -net VSS -inst_pattern {u_tile_.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_CMP
+
+# FLOORPLAN BANDS
+# Bands follow the floorplan: tile sites, the spines and the control strip
+# across, tile columns and the channels up. Halos separate them.
+set halo 0.54
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set notch_box [[lindex [$block getBlockages] 0] getBBox]
+set notch_x [um [$notch_box xMin]]
+set notch_y [um [$notch_box yMin]]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tile_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set columns [lsort -real -unique [lmap box $tile_boxes {lindex $box 0}]]
+set rows [lsort -real -unique [lmap box $tile_boxes {lindex $box 1}]]
+set tile_width [expr {[lindex $tile_boxes 0 2] - [lindex $tile_boxes 0 0]}]
+set tile_height [expr {[lindex $tile_boxes 0 3] - [lindex $tile_boxes 0 1]}]
+
+set across {}
+foreach y $rows {
+  lappend across [list tiles $y [expr {$y + $tile_height}]]
+}
+foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+  lappend across [list top [expr {$lower + $tile_height + $halo}] [expr {$upper - $halo}]]
+}
+lappend across [list top [expr {[lindex $rows end] + $tile_height + $halo}] $die_height]
+set up {}
+foreach x $columns {
+  lappend up [list tiles $x [expr {$x + $tile_width}]]
+}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  lappend up [list top [expr {$left + $tile_width + $halo}] [expr {$right - $halo}]]
+}
+
+proc over_tile {x1 y1 x2 y2} {
+  foreach box $::tile_boxes {
+    lassign $box tx1 ty1 tx2 ty2
+    if {$x1 > $tx1 - 0.001 && $x2 < $tx2 + 0.001 && $y1 > $ty1 - 0.001 && $y2 < $ty2 + 0.001} {
+      return 1
+    }
+  }
+  return 0
+}
+proc in_notch {x1 y1 x2 y2} {
+  return [expr {$x2 > $::notch_x && $y2 > $::notch_y}]
+}
+
+# M8 AND M9 MESH
+# Drawn as shapes, since pdngen leaves a gap between a macro grid and the
+# core grid, and VSS must run through. VSS straps are continuous. Power
+# straps are VDD_CMP over the tile rows and VDD over the spines and the
+# control strip. Each channel carries one VDD strap, which joins spine C
+# and the control strip to spine A, and one VDD_CMP strap, which joins the
+# tile rows into one VDD_CMP mesh.
+set strap_width 1.6
+set strap_pitch 4.8
+foreach net {VDD VDD_CMP VSS} {
+  set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+proc strap {net layer x1 y1 x2 y2} {
+  odb::dbSBox_create $::swire($net) [$::tech findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+}
+proc strap_starts {low high} {
+  set pairs [expr {int(($high - $low + $::strap_pitch / 2 - $::strap_width) / $::strap_pitch)}]
+  set first [expr {($low + $high - $pairs * $::strap_pitch + $::strap_pitch / 2 - $::strap_width) / 2}]
+  return [lmap i [lsearch -all [lrepeat $pairs x] x] {expr {$first + $i * $::strap_pitch}}]
+}
+proc on_grid {value} {
+  return [expr {round($value / 0.004) * 0.004}]
+}
+
+foreach band $across {
+  lassign $band kind y1 y2
+  set net [expr {$kind eq "top" ? "VDD" : "VDD_CMP"}]
+  foreach start [strap_starts $y1 $y2] {
+    set vss_y [on_grid $start]
+    set power_y [on_grid [expr {$start + $strap_pitch / 2}]]
+    set right [expr {[in_notch 0 $vss_y $die_width [expr {$power_y + $strap_width}]] ? $notch_x - $halo : $die_width}]
+    strap VSS M8 0 $vss_y $right [expr {$vss_y + $strap_width}]
+    strap $net M8 0 $power_y $right [expr {$power_y + $strap_width}]
+  }
+}
+
+foreach zone $up {
+  lassign $zone kind x1 x2
+  set index 0
+  foreach start [strap_starts $x1 $x2] {
+    set vss_x [on_grid $start]
+    set power_x [on_grid [expr {$start + $strap_pitch / 2}]]
+    set top [expr {[in_notch $vss_x 0 [expr {$power_x + $strap_width}] $die_height] ? $notch_y - $halo : $die_height}]
+    strap VSS M9 $vss_x 0 [expr {$vss_x + $strap_width}] $top
+    if {$kind eq "top"} {
+      strap [expr {$index % 2 ? "VDD_CMP" : "VDD"}] M9 $power_x 0 [expr {$power_x + $strap_width}] $top
+      incr index
+      continue
+    }
+    foreach band $across {
+      lassign $band band_kind y1 y2
+      if {$y2 > $top} {
+        continue
+      }
+      set net [expr {[over_tile $power_x $y1 [expr {$power_x + $strap_width}] $y2] ? "VDD_CMP" : "VDD"}]
+      strap $net M9 $power_x $y1 [expr {$power_x + $strap_width}] $y2
+    }
+  }
+}
+
+# TOP CELL GRID
+define_pdn_grid -name top_grid -voltage_domains CORE
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M8}
+
+# TILE GRID
+# Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving
+# about nine tenths of both layers to the buses that cross the tiles.
+define_pdn_grid -name tile_grid -macro -cells dcc_tile -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
+add_pdn_stripe -grid tile_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
+add_pdn_connect -grid tile_grid -layers {M5 M6}
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile_grid -layers {M7 M8}
+
+define_pdn_grid -name mesh -existing
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# BUMP MAP
+# Bumps sit on a 50 um grid with one row on the centreline of spine A. The
+# column offset is the one that puts two columns of pads over every tile
+# with the widest margin to the tile edges. A pad over a tile carries VDD_CMP or VSS, any other
+# VDD or VSS, in a checkerboard.
+set bump_pitch 50.0
+set pad 16.0
+set spine_a [lsearch -inline -index 0 $across top]
+set bump_y0 [expr {([lindex $spine_a 1] + [lindex $spine_a 2]) / 2}]
+proc pad_tile {x y} {
+  set half [expr {$::pad / 2}]
+  foreach box $::tile_boxes {
+    lassign $box tx1 ty1 tx2 ty2
+    if {$x >= $tx1 && $x <= $tx2 && $y >= $ty1 && $y <= $ty2} {
+      return [list [expr {min($x - $half - $tx1, $tx2 - $x - $half)}] $box]
+    }
+  }
+  return {}
+}
+proc bump_sites {offset} {
+  set half [expr {$::pad / 2}]
+  set sites {}
+  set first_row [expr {-int(floor(($::bump_y0 - $half) / $::bump_pitch))}]
+  for {set j $first_row} {$::bump_y0 + $j * $::bump_pitch + $half <= $::die_height} {incr j} {
+    set y [expr {$::bump_y0 + $j * $::bump_pitch}]
+    for {set i 0} {$offset + $i * $::bump_pitch + $half <= $::die_width} {incr i} {
+      set x [expr {$offset + $i * $::bump_pitch}]
+      if {$x - $half < 0 || [in_notch [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]} {
+        continue
+      }
+      lappend sites [list $i $j $x $y [pad_tile $x $y]]
+    }
+  }
+  return $sites
+}
+set best_margin -1
+for {set offset [expr {$pad / 2}]} {$offset < $pad / 2 + $bump_pitch} {set offset [expr {$offset + 0.054}]} {
+  set margin 1e9
+  foreach box $tile_boxes {
+    set over [lsearch -all -inline -exact -index 4 [lmap site [bump_sites $offset] {
+      expr {[llength [lindex $site 4]] ? [list {*}[lrange $site 0 3] [lindex $site 4 1] [lindex $site 4 0]] : [continue]}
+    }] $box]
+    if {[llength $over] < 2} {
+      set margin -1
+      break
+    }
+    set margin [expr {min($margin, [tcl::mathfunc::min {*}[lmap site $over {lindex $site 5}]])}]
+  }
+  if {$margin > $best_margin} {
+    set best_margin $margin
+    set bump_x0 $offset
+  }
+}
+if {$best_margin < 0} {
+  error "no column offset of the bump grid leaves two sites over every tile"
+}
+puts [format "BUMPS: rows from y %.3f, columns from x %.3f, pads at least %.2f um inside their tiles" $bump_y0 $bump_x0 $best_margin]
+
+set bumps {}
+foreach site [bump_sites $bump_x0] {
+  lassign $site i j x y tile
+  set even [expr {($i + $j) % 2 == 0}]
+  if {[llength $tile]} {
+    set net [expr {$even ? "VDD_CMP" : "VSS"}]
+  } else {
+    set net [expr {$even ? "VDD" : "VSS"}]
+  }
+  lappend bumps [list $net $x $y [lindex $tile 1]]
+}
+foreach box $tile_boxes {
+  foreach net {VDD_CMP VSS} {
+    if {[llength [lsearch -all -exact -index 0 [lsearch -all -inline -exact -index 3 $bumps $box] $net]] == 0} {
+      error "tile at [lrange $box 0 1] has no $net bump"
+    }
+  }
+}
+
+# FEED POINTS AND SUPPLY PINS
+# Each bump feeds every M9 strap of its net under its pad. Those strap
+# pieces become the supply pins.
+set m9 [$tech findLayer M9]
+set sources {VDD {} VDD_CMP {} VSS {}}
+set bump_file [open $build_dir/bumps.txt w]
+foreach bump $bumps {
+  lassign $bump net x y
+  puts $bump_file [format "%s %.3f %.3f" $net $x $y]
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net eq "VSS" ? "GROUND" : "POWER"}]
+  }
+  set points 0
+  foreach box [concat {*}[lmap wire [[$block findNet $net] getSWires] {$wire getWires}]] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9} {
+      continue
+    }
+    set strap_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    if {abs($strap_x - $x) > $pad / 2 || [um [$box yMin]] > $y || [um [$box yMax]] < $y} {
+      continue
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 [$box xMin] [dbu [expr {max($y - $pad / 2, [um [$box yMin]])}]] \
+      [$box xMax] [dbu [expr {min($y + $pad / 2, [um [$box yMax]])}]]
+    $pin setPlacementStatus FIRM
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+    incr points
+  }
+  if {$points == 0} {
+    error "bump $net at ($x, $y) has no M9 strap of its net under it"
+  }
+}
+close $bump_file
+
+set toml [open $::env(POWER_TOML) w]
+puts $toml "# Generated by flow/pnr/top/pdn.tcl from the floorplan. Do not edit."
+puts $toml "\[power\]"
+dict for {net points} $sources {
+  puts $toml "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+  puts [format "BUMPS: %-7s %2d sites, %3d feed points" $net [llength [lsearch -all -exact -index 0 $bumps $net]] [llength $points]]
+}
+close $toml
+
+write_db $build_dir/pdn.odb
