@@ -73,21 +73,37 @@ place-tile final-tile final-top views-tile views-top:
 endif
 
 # CONTINUOUS INTEGRATION
-ci: test-model ci-bench ci-flow ci-top
+# The four branches are independent, so they run side by side. Mutants take longest at the top, which
+# simulates all eight tiles, so that branch starts first.
+.PHONY: ci ci-bench-top ci-bench-tile ci-top ci-flow ci-checks
+ci: test-model
+	$(MAKE) --no-print-directory --output-sync=target -j4 ci-bench-top ci-bench-tile ci-flow ci-top
+	$(MAKE) --no-print-directory ci-checks
 
-ci-bench:
-	$(SIGNOFF) run signoff/dcc_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/dcc_top.toml --only lock,design,bench
+ci-bench-top:
+	$(SIGNOFF) run signoff/dcc_top.toml -j 4 --out build/signoff/dcc_top.bench --only lock,design,bench,mutants
+
+ci-bench-tile:
+	$(SIGNOFF) run signoff/dcc_tile.toml -j 3 --out build/signoff/dcc_tile.bench --only lock,design,bench,mutants
 
 ci-top: synth-top
-	$(SIGNOFF) run signoff/dcc_top.toml --early build/dcc_top/synth.v
+	$(SIGNOFF) run signoff/dcc_top.toml -j 2 --early build/dcc_top/synth.v
 
 # The early sign-off run fails on an unconstrained endpoint or a constraint that matches nothing. The
 # placement stage itself stops on an illegal macro or an unconnected supply.
 TILE_PLACED ?= build/dcc_tile/place_gp.odb
 ci-flow: synth-tile
 	$(MAKE) --no-print-directory place-tile
-	$(SIGNOFF) run signoff/dcc_tile.toml --early $(TILE_PLACED)
+	$(SIGNOFF) run signoff/dcc_tile.toml -j 2 --early $(TILE_PLACED)
+
+# The floorplan check runs on the globally placed tile, and must fail on a copy with one pin moved off
+# its edge.
+ci-checks: place-tile
+	$(MAKE) --no-print-directory check-floorplan-tile TILE_CHECK_DB=$(TILE_PLACED)
+	SOURCE_DB=$(TILE_PLACED) DAMAGED_DB=build/dcc_tile/damaged.odb openroad -no_init -exit tests/cases/floorplan_damage_tile.tcl
+	@if $(MAKE) --no-print-directory check-floorplan-tile TILE_CHECK_DB=build/dcc_tile/damaged.odb; then \
+	  echo "ci-checks: the floorplan check passed a damaged tile" >&2; exit 1; \
+	else echo "ci-checks: the floorplan check failed the damaged tile, as it must"; fi
 
 # SIGN-OFF
 .PHONY: signoff-tile signoff-top signoff-scripts
