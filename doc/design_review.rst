@@ -79,7 +79,7 @@ First review
      - serious
      - The output stage moved into spine A above columns 1 and 2 with the output pins below it. Results
        of tiles 5 and 7 use the column 0 and 1 channel. The cut table counts M7 ends.
-     - top global route run record
+     - top global route, run r03: not met (overflow 493,526, spine A to spine C at 106%), open
    * - m1
      - Pixel 0 inside the width select forced width 8, so a flat block took two sectors.
      - minor
@@ -101,7 +101,7 @@ First review
      - Buses are 516 wires, and spine C carries a bus and a result.
      - minor
      - cut table redone
-     - top global route run record
+     - run r03 (cut loads measured, floorplan not yet accepted)
    * - m5
      - Two-beat capture makes the compression latency 19, not 18.
      - minor
@@ -127,13 +127,13 @@ First review
      - Input bits ``k`` and ``k + 512`` on different notch edges turned 1,024 wires round the corner.
      - minor
      - pin order keeps both on one edge
-     - floorplan pin-side check, top global route run record
+     - floorplan pin-side check, run r03
    * - m10
      - The top holds about 2,850 um2 and tile flip-flops are about 27% of cells, more than the first
        site sizes allowed.
      - minor
      - sites and regions resized in the plan
-     - first synthesis run record, utilization check per region
+     - runs r01 and r04, utilization check per region
    * - m11
      - One or two VDD_CMP bumps per tile give a rail pitch of 71 to 100 um.
      - minor
@@ -173,7 +173,8 @@ Second review
      - serious
      - In scan mode the clamp enable follows ``~pwr_cmp_good`` at the port, so the tile chains pass
        when PD_CMP is on and are clamped when it is off.
-     - scan shift simulation through every chain, with PD_CMP on and off
+     - scan shift simulation of the top with every tile output unknown (PD_CMP off). Tile chains through
+       the top with PD_CMP on are not simulated yet.
    * - R9
      - With a toggle crossing, a ring reset alone cleared the ring-side toggle while the ``clk`` side
        kept its copy. The next MODE write then matched the old toggle and was never seen, or a phantom

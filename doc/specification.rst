@@ -708,8 +708,12 @@ The tile is therefore constrained with an input delay of 540 ps (max) and 0 (min
 ``blk_data`` and ``rst_n``, and an output delay of 540 ps (max) and 0 (min) on ``res_valid``,
 ``res_count`` and ``res_data``, all against its ``clk``. The top side keeps about 200 ps above its
 estimate for detours round the notch corner and under the M8 and M9 straps. Flat timing across both
-levels checks the sum. It does not yet cover the two rails at different voltages, which the design
-review lists.
+levels checks the sum.
+
+VDD and VDD_CMP are separate rails and can sit at different points of their range. Every path across
+the tile boundary must therefore also close with the rails at opposite ends: the tile's cells at the
+slow corner against the top's at the fast one, and the reverse, for setup and for hold. Flat timing
+applies this as a derate on the cells of one rail at a time. That run is not built yet.
 
 
 Power intent

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each run that decided something has a record. Timing is at SS, 0.63 V, 100 C against the 0.943 ns
+period, with placement parasitics unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Outcome
+   * - :doc:`r01 <r01_tile_synthesis>`
+     - tile
+     - synthesis
+     - +52 (no wires)
+     - 0
+     - -20
+     - n/a
+     - n/a
+     - 4,250
+     - RAW_BUFFERS stays at 2
+   * - :doc:`r02 <r02_tile_place>`
+     - tile
+     - global route
+     - -13
+     - -486
+     - not judged
+     - 0
+     - not run
+     - 4,747
+     - tile floorplan accepted
+   * - :doc:`r03 <r03_top_global_route>`
+     - top
+     - global route (failed)
+     - -1,642
+     - -1,735,909
+     - not judged
+     - 493,526
+     - not run
+     - 69,594 (with tiles)
+     - floorplan not accepted
+   * - :doc:`r04 <r04_tile_place>`
+     - tile
+     - global route
+     - +100
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 4,548
+     - tile timing met at placement
