@@ -27,19 +27,8 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 mkdir -p "$work"
 
 # CELL MODELS
-# The kit ships RVT models only. The LVT and SLVT cells share their function, so their
-# models are the RVT ones renamed, without the UDPs that the RVT file already defines.
-# Flop and latch outputs get 50 ps, so that a flop behind a deeper clock branch cannot
-# take its neighbour's new value in the same time step after the clock tree is built.
-for vt in R L SL; do
-  strip=$([[ $vt == R ]] || echo '/^primitive/,/^endprimitive/d')
-  sed -e "$strip" \
-      -e 's/^\([[:space:]]*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.05 (\2, \3);/' \
-      -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" \
-      "$models"/asap7sc7p5t_*_RVT_TT_*.v "$models/empty.v" > "$work/cells_$vt.v"
-done
+"$here/../common/cell_models.sh" "$work" || fail "cell models could not be built"
 cells=("$work/cells_R.v" "$work/cells_L.v" "$work/cells_SL.v")
-grep -q 'buf #0.05 (QN' "$work/cells_R.v" || fail "no flop output found to delay in the cell models"
 
 # CHAIN TABLE
 # At the top, ports 5 to 20 carry the tile chains, which read low behind the clamps
