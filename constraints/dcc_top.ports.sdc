@@ -35,9 +35,21 @@ foreach {clock reference chains} [list clk $core_clock $core_chains ring_clk $ri
   set_output_delay {*}$reference -min 0 $scan_outputs
 }
 
-# A free scan_en (::sdc_scan_free, in the flow) is timed like the core clock's scan inputs.
+# SCAN ENABLE
+# A free scan_en (::sdc_scan_free, in the flow) is static in functional operation and changes only in
+# shift mode, whose clocks have a 10 ns period. It gets the shift mode's port budget (30% of 10 ns) as
+# its input delay and one shift period to reach the flops and clock gates (ten core cycles, 9.43 ns,
+# or two ring cycles), and keeps its hold check at the launch edge.
 if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
-  set core_scan_budget [expr {0.3 * [get_property [get_clocks clk] period]}]
-  set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
+  set shift_period 10000
+  set_input_delay {*}$core_clock -max [expr {0.3 * $shift_period}] [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+  # Shift timing: scan_en settles within one 10 ns shift period, so its core paths take ten cycles.
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  # Shift timing: the hold check stays at the launch edge of those paths.
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+  # Shift timing: the ring chain's flops get the same 10 ns, two ring cycles.
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # Shift timing: the hold check of the ring chain's enable stays at the launch edge.
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

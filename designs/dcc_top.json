@@ -22,6 +22,7 @@
     "rtl/dcc_top_input.sv",
     "rtl/dcc_top_merge.sv",
     "rtl/dcc_top_output.sv",
+    "rtl/dcc_top_pair.sv",
     "rtl/dcc_top_ring.sv",
     "rtl/dcc_top.sv"
   ],

@@ -43,6 +43,8 @@ module dcc_top (
   logic [7:0][511:0]   tile_res_data;
   logic [7:0][1:0]     tile_scan_out;
   logic [7:0][515:0]   tile_result;   // clamped {data, count, valid}
+  logic [515:0]        pair_result;   // tiles 5 and 7, ORed in spine C
+  logic [2:0][515:0]   column_result; // the two tiles of columns 0 to 2, ORed in spine A
   logic [1:0]          result_valid;
   logic [1:0][2:0]     result_count;
   logic [1:0][511:0]   result_data;
@@ -285,9 +287,36 @@ module dcc_top (
     .data_out ({scan_out[20:19], tile_result[7]})
   );
 
+  // COLUMN PAIRS
+  // Tiles 5 and 7 face spine C, so their results are ORed there and only one 516-bit bus, not
+  // two, crosses to spine A.
+  dcc_top_pair u_pair_odd (
+    .tile_result ({tile_result[7], tile_result[5]}),
+    .pair_result (pair_result)
+  );
+
+  // The two tiles of a column face each other across spine A with their pins at the same x, so
+  // each column's pair is ORed there and one result per bit, not two, runs along the spine.
+  dcc_top_pair u_pair_column_0 (
+    .tile_result ({tile_result[3], tile_result[1]}),
+    .pair_result (column_result[0])
+  );
+
+  dcc_top_pair u_pair_column_1 (
+    .tile_result ({tile_result[4], tile_result[0]}),
+    .pair_result (column_result[1])
+  );
+
+  dcc_top_pair u_pair_column_2 (
+    .tile_result ({tile_result[6], tile_result[2]}),
+    .pair_result (column_result[2])
+  );
+
   // RESULT MERGE
-  dcc_top_merge u_merge_even (
-    .tile_result  ({tile_result[6], tile_result[4], tile_result[2], tile_result[0]}),
+  dcc_top_merge #(
+    .TILES (2)
+  ) u_merge_even (
+    .tile_result  ({column_result[2], column_result[1]}),
     .bypass       (bypass),
     .input_bus    (group_bus[0]),
     .result_valid (result_valid[0]),
@@ -295,8 +324,10 @@ module dcc_top (
     .result_data  (result_data[0])
   );
 
-  dcc_top_merge u_merge_odd (
-    .tile_result  ({tile_result[7], tile_result[5], tile_result[3], tile_result[1]}),
+  dcc_top_merge #(
+    .TILES (2)
+  ) u_merge_odd (
+    .tile_result  ({pair_result, column_result[0]}),
     .bypass       (bypass),
     .input_bus    (group_bus[1]),
     .result_valid (result_valid[1]),

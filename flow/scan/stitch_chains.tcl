@@ -57,6 +57,13 @@ proc scan_sinks {net} {
   return $sinks
 }
 
+# Synthesis names each flop after its generic cell, and $_SDFF_ and $_SDFFE_
+# reset in every cycle ($_SDFFCE_ only when enabled).
+proc scan_reset_end {inst} {
+  set name [$inst getName]
+  return [expr {![string match $::sync_first_stage $name] && [regexp {\$_SDFFE?_} $name]}]
+}
+
 # SCAN FLOPS BY CLOCK
 set flops {}
 foreach inst [$block getInsts] {
@@ -113,6 +120,7 @@ foreach {clock count} $scan_chains {
   set order [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $item 0}]
 
   set start 0
+  set clock_chains {}
   for {set k 0} {$k < $count} {incr k} {
     set index [expr {$first_chain + $k}]
     set length [expr {$size / $count + ($k < $size % $count)}]
@@ -134,19 +142,61 @@ foreach {clock count} $scan_chains {
       }
     }
 
-    # A chain that ends on a synchronizer's first stage puts a metastable flop on scan_out,
-    # which the crossing check rejects, so the nearest other flop takes the last place.
-    set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && [string match $sync_first_stage [[lindex $chain $last] getName]]} {
-      incr last -1
+    lappend clock_chains [list $index $clock $chain]
+  }
+
+  # Chain ends
+  # scan_out shows the last flop of its chain, which must be known once reset has been applied, so
+  # the flop nearest the end that has a synchronous reset takes the last place. A chain without one
+  # takes the nearest such flop from a chain of the same clock that has two or more.
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $clock_chains $k] index clock chain
+    if {[llength [lsearch -all -exact [lmap inst $chain {scan_reset_end $inst}] 1]] == 0} {
+      lassign [scan_center [lindex $chain end]] tail_x tail_y
+      set best {}
+      for {set j 0} {$j < $count} {incr j} {
+        set other [lindex $clock_chains $j 2]
+        set positions [lsearch -all -exact [lmap inst [lrange $other 0 end-1] {scan_reset_end $inst}] 1]
+        if {$j == $k || [llength $positions] < 2} {
+          continue
+        }
+        foreach position $positions {
+          lassign [scan_center [lindex $other $position]] x y
+          set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $j $position $distance]
+          }
+        }
+      }
+      if {$best ne ""} {
+        lassign $best j position
+        set other [lindex $clock_chains $j 2]
+        lappend chain [lindex $other $position]
+        lset clock_chains $j 2 [lreplace $other $position $position]
+      }
+    }
+
+    # A synchronizer's first stage never ends a chain, because the crossing check rejects a
+    # metastable flop on scan_out. A chain without a reset flop keeps its nearest other flop last.
+    set last -1
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+      if {[string match $sync_first_stage [[lindex $chain $position] getName]]} {
+        continue
+      }
+      if {$last < 0} {
+        set last $position
+      }
+      if {[scan_reset_end [lindex $chain $position]]} {
+        set last $position
+        break
+      }
     }
     if {$last < 0} {
       error "SCAN: chain $index holds only synchronizer first stages"
     }
-    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
-
-    lappend chains [list $index $clock $chain]
+    lset clock_chains $k 2 [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   }
+  lappend chains {*}$clock_chains
   incr first_chain $count
 }
 

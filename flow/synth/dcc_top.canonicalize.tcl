@@ -8,3 +8,10 @@ foreach line [split [tee -q -s result.string dump t:dcc_tile] "\n"] {
     setparam -unset $name t:dcc_tile
   }
 }
+
+# TILE PAIRS
+# slang makes a module for every instance. The pair ORs share one module under its plain name,
+# which SYNTH_KEEP_MODULES gives, so that each stays an instance through flattening and the
+# floorplan can find its cells by instance name.
+yosys rename {dcc_top_pair$dcc_top.u_pair_odd} dcc_top_pair
+yosys chtype -set dcc_top_pair {t:dcc_top_pair$dcc_top.*}

@@ -37,22 +37,6 @@ proc cell_area {insts} {
   }
   return $area
 }
-proc drivers_of {inst} {
-  set drivers {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set driver NULL
-    foreach source [[$iterm getNet] getITerms] {
-      if {[$source isOutputSignal]} {
-        set driver [$source getInst]
-      }
-    }
-    lappend drivers $driver
-  }
-  return $drivers
-}
 proc sinks_of {inst} {
   set sinks {}
   foreach iterm [$inst getITerms] {
@@ -68,16 +52,20 @@ proc sinks_of {inst} {
   return [lsort -unique $sinks]
 }
 
+# The pair OR is a module of its own (u_pair_odd), so that only its result
+# crosses to spine A.
 set band_cells {}
 foreach name {u_tile_5 u_tile_7} {
   lappend band_cells {*}[sinks_of [$block findInst $name]]
 }
-set band_cells [lsort -unique $band_cells]
-foreach candidate [lsort -unique [concat {*}[lmap inst $band_cells {sinks_of $inst}]]] {
-  if {[lsearch -exact $band_cells $candidate] < 0
-      && [llength [lmap driver [drivers_of $candidate] {expr {[lsearch -exact $band_cells $driver] < 0 ? $driver : [continue]}}]] == 0} {
-    lappend band_cells $candidate
+foreach inst [$block getInsts] {
+  if {[string match u_pair_odd/* [$inst getName]]} {
+    lappend band_cells $inst
   }
+}
+set band_cells [lsort -unique $band_cells]
+if {[llength $band_cells] != 2 * 518 + 516} {
+  error "expected 1,036 clamps and 516 ORs in the spine C band, found [llength $band_cells] cells"
 }
 
 set control_cells [lmap cell [all_registers -clock ring_clk -cells] {

@@ -10,9 +10,19 @@ set tech [ord::get_db_tech]
 # Signals stay on M7 and below. M8 and M9 carry power only. A floorplan
 # whose overflow ten rounds of rip-up do not clear is rejected, which
 # bounds the stage at about a quarter of an hour.
-set adjustment 0.25
+
+# LAYER ADJUSTMENTS
+# The platform's adjustment leaves room for pin access among standard
+# cells. M6 and M7 hold no pins in the top (cell pins are on M1 and M2, tile
+# pins on M3 and M5), and over the tiles they are the only layers, with
+# vias only at the ends of each run. So those two are derated less. The
+# first route's overflow on them lay over the tiles (166,506 of 184,492 on
+# M6 and 74,212 of 76,280 on M7).
+set adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $adjustment
+dict for {layer value} $adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
 file delete -force $build_dir/congestion.rpt
 global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
 write_db $build_dir/groute.odb
@@ -96,7 +106,7 @@ proc usable_tracks {layer axis line low high} {
     }
     incr free [expr {!$blocked}]
   }
-  return [expr {int($free * (1 - $::adjustment))}]
+  return [expr {int($free * (1 - [dict get $::adjustment $layer]))}]
 }
 
 proc crossing_wires {layers axis line low high} {
@@ -147,6 +157,52 @@ set cuts [list \
   "output stage to the south edge across tiles 0 and 2" y [on_gcell_edge [expr {($t0y1 + $t0y2) / 2}]] \
     [list [list M7 $t0x1 $t0x2] [list {M3 M5 M7} $t0x2 $t2x1] [list M7 $t2x1 $t2x2]] \
 ]
+# LAYER OVERFLOW BY REGION
+# Overflow of each layer, over each tile and over the top-logic regions
+# and channels, from the router's own gcell capacities and usages.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tile_names [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
+set report [open $build_dir/layer_overflow.txt w]
+puts $report [format "%-6s %10s %10s %s" Layer "Top logic" "Tiles" "Per tile"]
+set tile_insts [lmap name $tile_names {$block findInst $name}]
+foreach layer_name {M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set outside 0
+  set per_tile [lrepeat [llength $tile_names] 0]
+  for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    set x [lindex $grid_x $i]
+    for {set j 0} {$j < [llength $grid_y]} {incr j} {
+      set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+      if {$excess <= 0} {
+        continue
+      }
+      set y [lindex $grid_y $j]
+      set owner -1
+      set k 0
+      foreach tile $tile_insts {
+        set box [$tile getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set owner $k
+          break
+        }
+        incr k
+      }
+      if {$owner < 0} {
+        set outside [expr {$outside + $excess}]
+      } else {
+        lset per_tile $owner [expr {[lindex $per_tile $owner] + $excess}]
+      }
+    }
+  }
+  set row [format "%-6s %10.0f %10.0f %s" $layer_name $outside [tcl::mathop::+ {*}$per_tile] \
+    [join [lmap name $tile_names value $per_tile {format "%s:%.0f" [string map {u_tile_ t} $name] $value}]]]
+  puts $report $row
+  puts "LAYER OVERFLOW: $row"
+}
+close $report
+
 set report [open $build_dir/cut_loads.txt w]
 puts $report [format "%-56s %-12s %8s %6s %6s" Cut Layers Usable Wires Load]
 foreach {name axis line pieces} $cuts {

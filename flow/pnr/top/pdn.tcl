@@ -232,7 +232,9 @@ foreach box $tile_boxes {
 
 # FEED POINTS AND SUPPLY PINS
 # Each bump feeds every M9 strap of its net under its pad. Those strap
-# pieces become the supply pins.
+# pieces become the supply pins. A strap may end under the pad (the short
+# VDD straps of the spine C band), so the feed point is the point of the
+# strap nearest the bump's centre.
 set m9 [$tech findLayer M9]
 set sources {VDD {} VDD_CMP {} VSS {}}
 set bump_file [open $build_dir/bumps.txt w]
@@ -251,14 +253,15 @@ foreach bump $bumps {
       continue
     }
     set strap_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-    if {abs($strap_x - $x) > $pad / 2 || [um [$box yMin]] > $y || [um [$box yMax]] < $y} {
+    if {abs($strap_x - $x) > $pad / 2 || [um [$box yMin]] > $y + $pad / 2 || [um [$box yMax]] < $y - $pad / 2} {
       continue
     }
+    set feed_y [expr {min(max($y, [um [$box yMin]]), [um [$box yMax]])}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $m9 [$box xMin] [dbu [expr {max($y - $pad / 2, [um [$box yMin]])}]] \
       [$box xMax] [dbu [expr {min($y + $pad / 2, [um [$box yMax]])}]]
     $pin setPlacementStatus FIRM
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
     incr points
   }
   if {$points == 0} {
