@@ -16,6 +16,7 @@ period, with placement parasitics unless a record says otherwise.
      - Overflow
      - DRC
      - Area (um2)
+     - Sources
      - Outcome
    * - :doc:`r01 <r01_tile_synthesis>`
      - tile
@@ -26,6 +27,7 @@ period, with placement parasitics unless a record says otherwise.
      - n/a
      - n/a
      - 4,250
+     - tile RTL before c84c701
      - RAW_BUFFERS stays at 2
    * - :doc:`r02 <r02_tile_place>`
      - tile
@@ -36,6 +38,7 @@ period, with placement parasitics unless a record says otherwise.
      - 0
      - not run
      - 4,747
+     - tile RTL before c84c701
      - tile floorplan accepted
    * - :doc:`r03 <r03_top_global_route>`
      - top
@@ -46,6 +49,7 @@ period, with placement parasitics unless a record says otherwise.
      - 493,526
      - not run
      - 69,594 (with tiles)
+     - c84c701
      - floorplan not accepted
    * - :doc:`r04 <r04_tile_place>`
      - tile
@@ -56,4 +60,16 @@ period, with placement parasitics unless a record says otherwise.
      - 0
      - not run
      - 4,548
+     - c48dd39
      - tile timing met at placement
+   * - :doc:`r05 <r05_top_global_route>`
+     - top
+     - global route (failed)
+     - -426
+     - -245,800
+     - not judged
+     - 131,086
+     - not run
+     - not recorded
+     - 9703388
+     - floorplan not accepted, overflow local to column 1

@@ -7,28 +7,30 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Placed top level on the L outline, run r03](runs/img/r03_top_floorplan.png)
+![Placed top level on the L outline, run r05](runs/img/r05_top_floorplan.png)
 
-The design is not signed off. Both levels are placed at full size. The tile meets its timing and
-routes globally without overflow, and the top does not yet route globally (run r03).
+The design is not signed off. Both levels are placed at full size. The tile meets its timing at
+placement and routes globally without overflow (run r04). The top does not yet route globally
+(131,086 overflow in run r05, down from 493,526 in r03), and its open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, commit of this README |
-| Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload`, `test=bypass` |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile WNS -13 ps after placement; top -1,642 ps after placement | r02, r03 |
+| Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload` at 9703388 |
+| Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass` at 9703388 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile WNS +100 ps after placement; top -426 ps after placement | r04 (c48dd39), r05 (9703388) |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops | r04 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
-| Tile utilization | 58% | 59% | r02 |
-| Top-logic utilization | 56% | 58.8% spine A, 52.1% spine C band | r03 |
-| Top global route | no overflow | 493,526 overflow, not accepted | r03 |
+| Tile utilization | 58% | 59% | r04 |
+| Top-logic utilization | 56% | 58.8% spine A, 52.1% spine C band (before the column pairs) | r03 |
+| Top global route | no overflow | 131,086 overflow, not accepted | r05 |
 | SLVT share | at most 25% of cells | 0% after synthesis | own SLVT count |
 | Static IR drop | at most 3% at 1.25 times peak power | not run | |
-| Clamps | every tile-to-top net clamped | passes on the synthesized top, fails after placement (575 buffers before clamps) | own clamp check, r03 |
+| Clamps | every tile-to-top net clamped | passes on the synthesized top and on the placed top of r05 (4,144 clamps) | own clamp check, r05 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the synthesized netlists | own power-off simulation |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; no layout check has run | CI |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; no full run yet | CI |
 
 ## Status
 
@@ -36,9 +38,11 @@ Closed: the specification, interface description and design review table (doc/),
 model, the RTL of both levels, the self-checking testbench with coverage and mutants, the constraints
 of every mode, synthesis, scan insertion and the tile's placement and global route.
 
-Open: the top's global route (r03 gives the diagnosis and the fixes under way), clock trees, detailed
-routing, GDS, the hand-off views and every layout check of `signoff`. The flat timing script, the IR
-maps and `make signoff` have not been written.
+Open: the top's global route and placed timing (r05 gives the remaining causes), clock trees,
+detailed routing, GDS, the hand-off views and every layout check of `signoff`. The flat timing
+script, the opposite-rail timing runs, the IR maps and a complete `make signoff` have not been
+written. The own checks have run on synthesized and placed netlists only, since no final netlist
+exists yet.
 
 ## Tools
 
