@@ -18,7 +18,7 @@ period, with placement parasitics unless a record says otherwise.
      - Area (um2)
      - Sources
      - Outcome
-   * - :doc:`r01 <r01_tile_synthesis>`
+   * - `r01 <r01_tile_synthesis.rst>`_
      - tile
      - synthesis
      - +52 (no wires)
@@ -29,7 +29,7 @@ period, with placement parasitics unless a record says otherwise.
      - 4,250
      - tile RTL before c84c701
      - RAW_BUFFERS stays at 2
-   * - :doc:`r02 <r02_tile_place>`
+   * - `r02 <r02_tile_place.rst>`_
      - tile
      - global route
      - -13
@@ -40,7 +40,7 @@ period, with placement parasitics unless a record says otherwise.
      - 4,747
      - tile RTL before c84c701
      - tile floorplan accepted
-   * - :doc:`r03 <r03_top_global_route>`
+   * - `r03 <r03_top_global_route.rst>`_
      - top
      - global route (failed)
      - -1,642
@@ -51,7 +51,7 @@ period, with placement parasitics unless a record says otherwise.
      - 69,594 (with tiles)
      - c84c701
      - floorplan not accepted
-   * - :doc:`r04 <r04_tile_place>`
+   * - `r04 <r04_tile_place.rst>`_
      - tile
      - global route
      - +100
@@ -62,7 +62,7 @@ period, with placement parasitics unless a record says otherwise.
      - 4,548
      - c48dd39
      - tile timing met at placement
-   * - :doc:`r05 <r05_top_global_route>`
+   * - `r05 <r05_top_global_route.rst>`_
      - top
      - global route (failed)
      - -426
