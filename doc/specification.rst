@@ -237,9 +237,13 @@ group bus is zero in every cycle in which it carries no beat. A tile receives a 
 Group result buses and bypass gates
 -----------------------------------
 
-Every tile output bit passes a clamp cell (``dcc_clamp``, an AND2 to 0) in the top. The group result
-bus is the OR of the clamped outputs of its four tiles, ORed with the group input bus ANDed with the
-bypass select. The bypass gate sits at the spine, so bypass needs no separate 1,024-bit path.
+Every tile output bit passes a clamp cell (``dcc_clamp``, an AND2 to 0) in the top, placed at the
+tile's pin. The clamped results are ORed in pairs where two tiles face each other: tiles 1 and 3, 0
+and 4, and 2 and 6 across spine A, and tiles 5 and 7 in spine C. The even group result bus is the OR
+of the column 1 and column 2 pairs, and the odd one the OR of the column 0 pair and the spine C pair.
+Each is then ORed with its group input bus ANDed with the bypass select. The bypass gate sits at the
+spine, so bypass needs no separate 1,024-bit path. Only one result bus per pair runs along a spine,
+which the routing of the top needs (runs r03 and r05).
 
 .. list-table:: Clamp enable (1 = outputs forced to 0)
    :header-rows: 1
