@@ -491,8 +491,8 @@ Floorplan
 =========
 
 .. note::
-   The sizes in this section are the pre-synthesis plan. They are derived from estimated cell counts
-   and will be replaced by the figures of the first synthesis.
+   The derived sizes below come from the synthesized netlists and the floorplan scripts (runs r04 and
+   r05). The outline is not frozen yet, since the top does not route globally.
 
 The outline is an L, three tile sites across and three up, with the north-east site notched for the
 color cache. From south to north the rows are tile row 0, spine A, tile row 1, spine C, tile row 2 and
@@ -531,29 +531,30 @@ Every tile has its signal pins on one edge, so one abstract serves every site. A
 pins (``blk_data``, ``blk_valid``, ``rst_n``, ``scan_en``, ``scan_in``) and 518 output pins plus the
 clock, alternating on M3 and M5.
 
-.. list-table:: Derived sizes (pre-synthesis plan)
+.. list-table:: Derived sizes
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Figure and derivation
    * - Tile flip-flops
-     - about 6,500 (27% of the 24,000 cells), mostly per-block storage
+     - 5,723 of 27,783 cells (r04)
    * - Tile cell area
-     - about 4,000 um2 (scan flip-flop 0.36 um2, simple gate about 0.09 um2)
+     - 4,477 um2 after the scan swap
    * - Tile site
-     - about 7,000 um2 at 58% utilization, 95 um wide by 74 um tall
+     - 4,477 um2 / 0.58 = 7,719 um2, so a core of 99.8 x 77.8 um and a die of 100.7 x 79.4 um with
+       the pin band (r04). The top of r05 still used the r02 tile of 102.4 x 81.0 um.
    * - Top logic
-     - about 3,100 flip-flops, 4,144 clamps (518 per tile) and the repeaters, about 2,850 um2
-   * - Top-logic regions
-     - 5,100 um2 at 56% utilization, mostly spine A
+     - 3,192 flip-flops, 4,144 clamps (518 per tile) and 13,802 logic cells in all before placement,
+       about 2,000 um2, plus about 30% for the repeaters that placement adds
    * - Spine A
-     - about 16 um wide, with one row of bump sites on its centerline
-   * - Spine C and other channels
-     - 12 um at most
-   * - Outline bounding box
-     - about 310 um wide (3 x 95 um plus two 12 um channels) and 250 um tall (3 x 74 um, spine A,
-       spine C and the control strip)
+     - 18.36 um tall across the whole outline (r05), with one row of bump sites on its centerline
+   * - Spine C band and channels
+     - spine C 11.88 um with a 3-row band for the clamps and the pair OR of tiles 5 and 7, plain
+       channels 11.66 um
+   * - Outline
+     - bounding box about 333 x 280 um with the notch of about 104 x 87 um blocked, about 84,000 um2
+       of L (r05)
 
 Spine A holds the input stage in its east half near the notch, the output stage above columns 1 and 2,
 and the clamps, group ORs and bypass gates of the six tiles that face it. A band along spine C holds
