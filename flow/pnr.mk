@@ -140,7 +140,64 @@ check-floorplan-bad:
 	  flow/check/floorplan.tcl; then echo "check-floorplan-bad: the check passed a damaged floorplan" >&2; exit 1; \
 	  else echo "check-floorplan-bad: the check failed the damaged floorplan, as it must"; fi
 
+# ROUTED TILE
+PYTHON ?= python3
+KLAYOUT ?= klayout
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_VTS := R L SL
+TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts-tile route-tile views-tile-final
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/route.odb
+final-tile: $(TILE)/final.odb $(TILE)/final.gds
+views-tile-final: $(TILE)/views_final.sha256
+
+# CLOCK TREE
+$(TILE)/cts.hash: $(TILE)/place.odb $(TILE_CONSTRAINTS) $(PNR)/tile/corners.tcl $(PNR)/tile/cts.tcl \
+  $(PNR)/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/cts.odb: $(TILE)/cts.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/cts.tcl,$(TILE)/logs/cts.log)
+
+# ROUTING
+$(TILE)/route.hash: $(TILE)/cts.odb $(PNR)/tile/route.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/route.odb: $(TILE)/route.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/route.tcl,$(TILE)/logs/route.log)
+
+# FINAL DATABASE
+$(TILE)/final.hash: $(TILE)/route.odb $(PNR)/tile/finish.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/final.odb: $(TILE)/final.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/finish.tcl,$(TILE)/logs/finish.log)
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, so it is generated there.
+# The cells stay instances, filled from the kit's own GDS.
+$(TILE)/final.gds: $(TILE)/final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TILE)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE)
+	$(KLAYOUT) -zz -rd design_name=dcc_tile -rd in_def=$(TILE)/final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TILE)/logs/gds.log; rm -f $@; exit 1; }
+	@echo "gds: $@"
+
+# ROUTED VIEWS
+# Each corner is written in a session of its own from the routed database.
+$(TILE)/views_final.hash: $(TILE)/final.odb $(TILE_CONSTRAINTS) $(PNR)/tile/views.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/views_final.sha256: $(TILE)/views_final.hash
+	$(call openroad_stage,CORNER=SS $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_slow.log)
+	$(call openroad_stage,CORNER=TT $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_typical.log)
+	$(call openroad_stage,CORNER=FF $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_fast.log)
+	cd $(TILE) && sha256sum dcc_tile.lef dcc_tile_slow.lib dcc_tile_typical.lib dcc_tile_fast.lib > $(notdir $@)
+
 # LATER STAGES
-final-tile final-top views-top:
-	@echo "$@: clock tree and detailed routing are not written yet" >&2
+final-top views-top:
+	@echo "$@: clock tree and detailed routing of the top are not written yet" >&2
 	@exit 1
