@@ -73,3 +73,14 @@ period, with placement parasitics unless a record says otherwise.
      - not recorded
      - 9703388
      - floorplan not accepted, overflow local to column 1
+   * - `r06 <r06_tile_cts_route.rst>`_
+     - tile
+     - detailed route (unfinished)
+     - -228 (global routes)
+     - -5,947
+     - -1.3 (FF)
+     - 0
+     - 8,334 router markers after iteration 1
+     - 5,206
+     - 7f6212c
+     - tree skew of 218 ps to fix before routing again
