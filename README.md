@@ -38,8 +38,9 @@ Closed: the specification, interface description and design review table (doc/),
 model, the RTL of both levels, the self-checking testbench with coverage and mutants, the constraints
 of every mode, synthesis, scan insertion and the tile's placement and global route.
 
-Open: the top's global route and placed timing (r05 gives the remaining causes), clock trees,
-detailed routing, GDS, the hand-off views and every layout check of `signoff`. The flat timing
+Open: the top's global route and placed timing (r05 gives the remaining causes), the tile's clock
+tree skew of 218 ps and its unfinished first detailed route (r06), the top's clock tree and routing,
+GDS, the hand-off views and every layout check of `signoff`. The flat timing
 script, the opposite-rail timing runs, the IR maps and a complete `make signoff` have not been
 written. The own checks have run on synthesized and placed netlists only, since no final netlist
 exists yet.
@@ -57,6 +58,7 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make synth         # both levels through ORFS synthesis
     make place-tile    # the tile through global placement
     make groute-top    # the top through global route on the tile abstract
+    make final-tile    # the tile through clock tree, routing and GDS
     make signoff       # every level and the project's own checks (stages after global route missing)
 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`.
