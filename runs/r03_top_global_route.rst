@@ -14,6 +14,9 @@ accepted.
    Total  4446818   2810407  63.20%     493526
    [INFO GRT-0303] Global routing runtime = 00:29:48
 
+.. image:: img/r03_top_floorplan.png
+   :width: 600
+
 .. image:: img/r03_top_congestion.png
    :width: 600
 
