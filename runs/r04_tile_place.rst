@@ -6,6 +6,9 @@ again from the raw buffer at fetch instead of being stored, and the tile reset i
 pin. The registered reset answers the synthesis report of r01, in which ``rst_n`` reached thousands of
 flops and clock gates within the 373 ps that the partition budget leaves the tile.
 
+.. image:: img/r04_tile_placement.png
+   :width: 400
+
 .. code-block:: text
 
    TILE SIZE: cells 27783, cell area 4476.7 um2, / 0.58 = 7718.5 um2, aspect 1.284
