@@ -12,8 +12,6 @@ TOP_CONSTRAINTS = $(wildcard constraints/dcc_top.*.sdc) constraints/analysis.sdc
 POWER_TOML := signoff/dcc_top.power.toml
 
 TILE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC)
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE)/dcc_tile.lef \
-  TILE_LIB=$(TILE)/dcc_tile_slow.lib POWER_TOML=$(POWER_TOML)
 
 # $(1) environment, $(2) script, $(3) log
 define openroad_stage
@@ -24,8 +22,7 @@ define openroad_stage
 	  echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan-tile place-tile detail-place-tile groute-tile views-tile final-tile
-.PHONY: floorplan-top place-top groute-top images-top views-top final-top
+.PHONY: floorplan-tile place-tile detail-place-tile groute-tile views-tile views-tile-placed final-tile
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad
 
 # TILE STAGES
@@ -33,7 +30,6 @@ floorplan-tile: $(TILE)/pdn.odb
 place-tile: $(TILE)/place_gp.odb
 detail-place-tile: $(TILE)/place.odb
 groute-tile: $(TILE)/groute.odb
-views-tile: $(TILE)/dcc_tile.lef
 
 $(TILE)/floorplan.hash: $(TILE)/synth.v $(TILE_CONSTRAINTS) $(PNR)/platform.tcl $(PNR)/tile/floorplan.tcl \
   flow/scan/swap_flops.tcl FORCE
@@ -67,61 +63,19 @@ $(TILE)/groute.hash: $(TILE)/place.odb $(PNR)/tile/global_route.tcl FORCE
 $(TILE)/groute.odb: $(TILE)/groute.hash
 	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/global_route.tcl,$(TILE)/logs/global_route.log)
 
-# Each timing view is written in a session of its own, with one corner loaded.
-$(TILE)/views.hash: $(TILE)/place.odb $(TILE_CONSTRAINTS) $(PNR)/tile/abstract.tcl FORCE
+# PLACED VIEWS
+# Early views from the placed tile with ideal clocks, in $(TILE)/placed, for floorplan work on the top
+# before the tile is routed. Each timing view is written in a session of its own, with one corner loaded.
+views-tile-placed: $(TILE)/placed/dcc_tile.lef
+$(TILE)/placed/views.hash: $(TILE)/place.odb $(TILE_CONSTRAINTS) $(PNR)/tile/abstract.tcl FORCE
+	@mkdir -p $(dir $@)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TILE)/dcc_tile.lef: $(TILE)/views.hash
-	$(call openroad_stage,CORNER=SS $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_slow.log)
-	$(call openroad_stage,CORNER=TT $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_typical.log)
-	$(call openroad_stage,CORNER=FF $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_fast.log)
-$(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib: $(TILE)/dcc_tile.lef
-
-# TOP STAGES
-floorplan-top: $(TOP)/pdn.odb
-place-top: $(TOP)/place.odb
-groute-top: $(TOP)/groute.odb
-images-top: $(TOP)/floorplan.png
-
-$(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_CONSTRAINTS) $(TILE)/dcc_tile.lef $(TILE)/dcc_tile_slow.lib \
-  $(PNR)/platform.tcl $(PNR)/top/floorplan.tcl flow/scan/swap_flops.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/floorplan.tcl,$(TOP)/logs/floorplan.log)
-
-$(TOP)/pins.hash: $(TOP)/floorplan.odb $(PNR)/top/pins.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/pins.odb: $(TOP)/pins.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/pins.tcl,$(TOP)/logs/pins.log)
-
-# The grid stage also writes the bump map, $(POWER_TOML), which is committed.
-$(TOP)/pdn.hash: $(TOP)/pins.odb $(PNR)/top/pdn.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/pdn.odb: $(TOP)/pdn.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/pdn.tcl,$(TOP)/logs/pdn.log)
-
-$(TOP)/place_gp.hash: $(TOP)/pdn.odb $(TOP_CONSTRAINTS) $(PNR)/top/global_place.tcl $(PNR)/checks.tcl \
-  flow/scan/stitch_chains.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/place_gp.odb: $(TOP)/place_gp.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_place.tcl,$(TOP)/logs/global_place.log)
-
-$(TOP)/place.hash: $(TOP)/place_gp.odb $(PNR)/detail_place.tcl $(PNR)/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/place.odb: $(TOP)/place.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/detail_place.tcl,$(TOP)/logs/detail_place.log)
-
-# The global route writes its database before it judges the overflow, so the pictures can be
-# drawn from a rejected floorplan too.
-$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/groute.odb: $(TOP)/groute.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_route.tcl,$(TOP)/logs/global_route.log)
-
-$(TOP)/floorplan.png: $(PNR)/top/images.tcl FORCE
-	@test -f $(TOP)/groute.odb || { echo "images-top: run groute-top first" >&2; exit 1; }
-	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(PNR)/top/images.tcl \
-	  > $(TOP)/logs/images.log 2>&1 || { tail -n 20 $(TOP)/logs/images.log; exit 1; }
-	@echo "images: $(TOP)/floorplan.png $(TOP)/congestion.png"
+$(TILE)/placed/dcc_tile.lef: $(TILE)/placed/views.hash
+	$(call openroad_stage,CORNER=SS VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_slow.log)
+	$(call openroad_stage,CORNER=TT VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_typical.log)
+	$(call openroad_stage,CORNER=FF VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_fast.log)
+$(TILE)/placed/dcc_tile_slow.lib $(TILE)/placed/dcc_tile_typical.lib $(TILE)/placed/dcc_tile_fast.lib: \
+  $(TILE)/placed/dcc_tile.lef
 
 # FLOORPLAN CHECK
 # Holds the placed databases and the flow settings to the floorplan and scan targets.
@@ -149,11 +103,11 @@ TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS = $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts-tile route-tile views-tile-final
+.PHONY: cts-tile route-tile
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/route.odb
 final-tile: $(TILE)/final.odb $(TILE)/final.gds
-views-tile-final: $(TILE)/views_final.sha256
+views-tile: $(TILE)/dcc_tile.lef
 
 # CLOCK TREE
 $(TILE)/cts.hash: $(TILE)/place.odb $(TILE_CONSTRAINTS) $(PNR)/tile/corners.tcl $(PNR)/tile/cts.tcl \
@@ -188,16 +142,15 @@ $(TILE)/final.gds: $(TILE)/final.def
 	@echo "gds: $@"
 
 # ROUTED VIEWS
-# Each corner is written in a session of its own from the routed database.
-$(TILE)/views_final.hash: $(TILE)/final.odb $(TILE_CONSTRAINTS) $(PNR)/tile/views.tcl FORCE
+# The hand-off views of the routed tile, which the top reads. Each corner is written in a session of
+# its own.
+$(TILE)/views.hash: $(TILE)/final.odb $(TILE_CONSTRAINTS) $(PNR)/tile/views.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TILE)/views_final.sha256: $(TILE)/views_final.hash
+$(TILE)/dcc_tile.lef: $(TILE)/views.hash
 	$(call openroad_stage,CORNER=SS $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_slow.log)
 	$(call openroad_stage,CORNER=TT $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_typical.log)
 	$(call openroad_stage,CORNER=FF $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_fast.log)
-	cd $(TILE) && sha256sum dcc_tile.lef dcc_tile_slow.lib dcc_tile_typical.lib dcc_tile_fast.lib > $(notdir $@)
+$(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib: $(TILE)/dcc_tile.lef
 
-# LATER STAGES
-final-top views-top:
-	@echo "$@: clock tree and detailed routing of the top are not written yet" >&2
-	@exit 1
+# TOP LEVEL
+include flow/pnr_top.mk

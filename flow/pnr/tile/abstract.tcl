@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../platform.tcl
 
 read_db $build_dir/place.odb
+set view_dir $::env(VIEW_DIR)
 set ::sdc_ideal_drivers 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -10,9 +11,9 @@ estimate_parasitics -placement
 # One corner is loaded in this session, so the view carries its own
 # clock-to-output and not the slowest one.
 set view [dict get {SS slow TT typical FF fast} $corner]
-write_timing_model -library_name dcc_tile_$view -cell_name dcc_tile $build_dir/dcc_tile_$view.lib
+write_timing_model -library_name dcc_tile_$view -cell_name dcc_tile $view_dir/dcc_tile_$view.lib
 
 # ABSTRACT
 if {$view eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/dcc_tile.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/dcc_tile.lef
 }
