@@ -73,11 +73,11 @@ place-tile final-tile final-top views-tile views-top:
 endif
 
 # CONTINUOUS INTEGRATION
-# The four branches are independent, so they run side by side. Mutants take longest at the top, which
+# The branches are independent, so they run side by side. Mutants take longest at the top, which
 # simulates all eight tiles, so that branch starts first.
-.PHONY: ci ci-bench-top ci-bench-tile ci-top ci-flow ci-checks
+.PHONY: ci ci-bench-top ci-bench-tile ci-coverage ci-top ci-flow ci-checks
 ci: test-model
-	$(MAKE) --no-print-directory --output-sync=target -j4 ci-bench-top ci-bench-tile ci-flow ci-top
+	$(MAKE) --no-print-directory --output-sync=target -j5 ci-bench-top ci-bench-tile ci-coverage ci-flow ci-top
 	$(MAKE) --no-print-directory ci-checks
 
 ci-bench-top:
@@ -85,6 +85,11 @@ ci-bench-top:
 
 ci-bench-tile:
 	$(SIGNOFF) run signoff/dcc_tile.toml -j 3 --out build/signoff/dcc_tile.bench --only lock,design,bench,mutants
+
+# Coverage runs in CI from the RTL freeze on.
+ci-coverage:
+	$(SIGNOFF) run signoff/dcc_tile.toml -j 2 --out build/signoff/dcc_tile.coverage --only coverage
+	$(SIGNOFF) run signoff/dcc_top.toml -j 2 --out build/signoff/dcc_top.coverage --only coverage
 
 ci-top: synth-top
 	$(SIGNOFF) run signoff/dcc_top.toml -j 2 --early build/dcc_top/synth.v

@@ -9,10 +9,15 @@ set core_clock [at_mean_arrival clk]
 set tile_input_budget 540
 set tile_output_budget 540
 
+# The top's shortest path into a tile pin is a flop's clock to output, the group bus select and a
+# repeater, over 50 ps at FF. The inputs are held to that figure instead of 0, so the pin registers
+# need no hold buffers of their own. Flat timing checks the sum.
+set tile_input_hold 50
+
 # BLOCK INPUT
 set block_inputs [get_ports {rst_n blk_valid blk_data[*]}]
 set_input_delay {*}$core_clock -max $tile_input_budget $block_inputs
-set_input_delay {*}$core_clock -min 0 $block_inputs
+set_input_delay {*}$core_clock -min $tile_input_hold $block_inputs
 
 # RESULT OUTPUT
 set result_outputs [get_ports {res_valid res_count[*] res_data[*]}]

@@ -709,11 +709,13 @@ SS. The tile registers its pins on both sides, so its share of each path is shor
      - 540
      - 373
 
-The tile is therefore constrained with an input delay of 540 ps (max) and 0 (min) on ``blk_valid``,
-``blk_data`` and ``rst_n``, and an output delay of 540 ps (max) and 0 (min) on ``res_valid``,
+The tile is therefore constrained with an input delay of 540 ps (max) and 50 ps (min) on
+``blk_valid``, ``blk_data`` and ``rst_n``, and an output delay of 540 ps (max) and 0 (min) on ``res_valid``,
 ``res_count`` and ``res_data``, all against its ``clk``. The top side keeps about 200 ps above its
-estimate for detours round the notch corner and under the M8 and M9 straps. Flat timing across both
-levels checks the sum.
+estimate for detours round the notch corner and under the M8 and M9 straps. The 50 ps hold budget
+on the inputs is the shortest top path into a tile pin at FF (a flop's clock to output, the group bus
+select and one repeater), so the tile's pin registers need no hold buffers of their own. Flat timing
+across both levels checks both sums.
 
 VDD and VDD_CMP are separate rails and can sit at different points of their range. Every path across
 the tile boundary must therefore also close with the rails at opposite ends: the tile's cells at the

@@ -33,11 +33,11 @@ to_ns = "sustained_end_ns"
 # budget section.
 [[timing.port]]
 name = "blk_*"
-input_ns = [0.0, 0.54]
+input_ns = [0.05, 0.54]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.54]
+input_ns = [0.05, 0.54]
 
 [[timing.port]]
 name = "res_*"

@@ -35,8 +35,10 @@ estimate_parasitics -placement
 report_corners
 
 # TIMING REPAIR
+# Hold is repaired to 5 ps above the 8 ps uncertainty, the most that flat timing has been seen to lose
+# inside a block. A margin of 15 ps took 5,364 hold buffers and eight points of utilization.
 repair_design
-repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

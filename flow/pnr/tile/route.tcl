@@ -21,7 +21,7 @@ report_corners
 foreach round {1 2} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+  repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_route.rpt
   estimate_parasitics -global_routing
