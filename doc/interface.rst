@@ -374,6 +374,12 @@ Power good
 A block whose result beat 0 or beat 1 reaches the output stage while the clamps are on is lost. A block
 whose result was already complete when LOSS began leaves with its data.
 
+In test mode (``scan_mode`` 1, ``scan_en`` 0) the functional paths run as in COMPRESS, but the clamps
+follow ``pwr_cmp_good`` at the port while the controller still sees it through its synchronizer. A fall
+in cycle ``f`` then zeroes tile results before LOSS marks their blocks. The block accepted in ``f - 17``
+leaves with beat 1 zero, and the blocks accepted in ``f - 16`` and ``f - 15`` leave as lost blocks, in
+their own slots.
+
 Resets in mid-traffic
 ---------------------
 

@@ -131,6 +131,7 @@ module dcc_top_tb;
   localparam int ENTRY_FULL = 76;               // the same with a block offered in every cycle
   localparam int EXIT_FULL = 20;                // r to the first cycle of BYPASS after a full drain
   localparam int LOST_BEFORE = 17;              // blocks accepted in r - 17 to r are lost
+  localparam int SCAN_LOST_BEFORE = 16;         // the same in scan mode, counted from the fall at the port
   localparam int DRAIN_GAP = 20;                // last compressed or lost acceptance to the next bypassed one
   localparam int ENTRY_GAP = 3 + 1 + TILE_RESET_CYCLES;  // last bypassed acceptance to the first compressed one
 
@@ -215,6 +216,8 @@ module dcc_top_tb;
   int      ready_low_run = 0;
   int      ready_low_last = 0;
   int      ready_low_total = 0;
+  logic    entry_pending = 1'b0;
+  longint  entry_accept_cycle = -1;              // first acceptance after in_ready was low through a tile reset
   logic    checking = 1'b0;
   logic    reset_seen = 1'b0;
   int      since_release = 0;
@@ -421,6 +424,9 @@ module dcc_top_tb;
       if (ready_low_run > 0) begin
         ready_low_last = ready_low_run;
       end
+      if (ready_low_run > TILE_RESET_CYCLES) begin
+        entry_pending = 1'b1;
+      end
       ready_low_run = 0;
     end else begin
       ready_low_run++;
@@ -442,6 +448,10 @@ module dcc_top_tb;
       entry.earliest = earliest_compress;
       flights.push_back(entry);
       accepted_count++;
+      if (entry_pending) begin
+        entry_accept_cycle = cycle;
+        entry_pending = 1'b0;
+      end
       if (first_accept_cycle < 0) begin
         first_accept_cycle = cycle;
       end
@@ -722,8 +732,12 @@ module dcc_top_tb;
   endtask
 
   // Blocks accepted from 17 cycles before the controller sees a power loss up to that cycle are lost,
-  // whatever the state, since only compressed ones can be in a tile then.
+  // whatever the state, since only compressed ones can be in a tile then. In scan mode the clamps follow
+  // the port and close three cycles earlier. Beat 0 of the blocks accepted 16 and 15 cycles before the
+  // fall is then zeroed, so they leave as lost blocks, and the block accepted 17 cycles before loses
+  // beat 1 alone.
   task automatic set_power_good(logic value);
+    longint first_lost;
     if (value == pwr_cmp_good) begin
       return;
     end
@@ -736,9 +750,13 @@ module dcc_top_tb;
         sticky_allowed = 1'b1;
       end
       loss_last = cycle + SEEN_POWER;
+      first_lost = scan_mode ? cycle - SCAN_LOST_BEFORE : loss_last - LOST_BEFORE;
       foreach (flights[i]) begin
-        if (flights[i].accept_cycle >= loss_last - LOST_BEFORE) begin
+        if (flights[i].accept_cycle >= first_lost) begin
           flights[i].lost = 1'b1;
+        end else if (scan_mode && flights[i].accept_cycle == first_lost - 1) begin
+          flights[i].compressed.data[1023:512] = '0;
+          flights[i].vector = '0;
         end
       end
     end else begin
@@ -1108,7 +1126,44 @@ module dcc_top_tb;
     ring_read(REGISTER_STATUS, status);
     require(status[1] == 1'b0, $sformatf("STATUS %h: power-loss bit still set after compression resumed", status));
     wait_blocks(100);
+
+    scan_clamp_falls();
+    wait_blocks(100);
     drain();
+  endtask
+
+  // Falls with scan_mode high and scan_en low. Block n of a compression goes to tile n mod 8, and the
+  // input takes a block in every cycle, so the fall is timed from the first compressed block to put
+  // both result beats of a chosen tile, and of the tile after it, under the clamps alone. Each tile is
+  // chosen twice with raw blocks and once with packed ones.
+  task automatic scan_clamp_falls();
+    localparam int ROUNDS = 3 * 8;
+    longint fall_cycle;
+    int     lost_mark;
+    lost_mark = left_count[KIND_LOST];
+    scan_mode = 1'b1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      traffic_kind = round < 16 ? TRAFFIC_UNIQUE : TRAFFIC_SMOOTH;
+      traffic_rate = 100;
+      set_power_good(1'b1);
+      wait_applied(1'b0, 3000.0);
+      fall_cycle = entry_accept_cycle + SCAN_LOST_BEFORE + round % 8;
+      while (fall_cycle <= cycle + 1) begin
+        fall_cycle += 8;
+      end
+      wait (cycle == fall_cycle - 1);
+      set_power_good(1'b0);
+      wait_applied(1'b1, 3000.0);
+    end
+    drain();
+    require(left_count[KIND_LOST] - lost_mark == ROUNDS * (SCAN_LOST_BEFORE + SEEN_POWER + 1),
+            $sformatf("%0d blocks lost in %0d power losses in scan mode, not %0d", left_count[KIND_LOST] - lost_mark,
+                      ROUNDS, ROUNDS * (SCAN_LOST_BEFORE + SEEN_POWER + 1)));
+    scan_mode = 1'b0;
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_rate = 100;
+    set_power_good(1'b1);
+    wait_applied(1'b0, 3000.0);
   endtask
 
   task automatic test_bypass();
