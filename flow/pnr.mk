@@ -103,9 +103,10 @@ TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS = $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts-tile route-tile
+.PHONY: cts-tile route-tile eco-tile
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.odb $(TILE)/final.gds
 views-tile: $(TILE)/dcc_tile.lef
 
@@ -122,8 +123,15 @@ $(TILE)/route.hash: $(TILE)/cts.odb $(PNR)/tile/route.tcl FORCE
 $(TILE)/route.odb: $(TILE)/route.hash
 	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/route.tcl,$(TILE)/logs/route.log)
 
+# ECO
+# Slew and timing misses that extraction shows are mended on the routed database.
+$(TILE)/eco.hash: $(TILE)/route.odb $(TILE_CONSTRAINTS) $(PNR)/tile/eco.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TILE)/eco.odb: $(TILE)/eco.hash
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/eco.tcl,$(TILE)/logs/eco.log)
+
 # FINAL DATABASE
-$(TILE)/final.hash: $(TILE)/route.odb $(PNR)/tile/finish.tcl FORCE
+$(TILE)/final.hash: $(TILE)/eco.odb $(PNR)/tile/finish.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TILE)/final.odb: $(TILE)/final.hash
 	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/finish.tcl,$(TILE)/logs/finish.log)
@@ -154,3 +162,13 @@ $(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib
 
 # TOP LEVEL
 include flow/pnr_top.mk
+
+# PICTURES
+# IMAGE_STAGE names the database (place, cts, route or final).
+IMAGE_STAGE ?= final
+.PHONY: images-tile
+images-tile:
+	@test -f $(TILE)/$(IMAGE_STAGE).odb || { echo "images-tile: $(TILE)/$(IMAGE_STAGE).odb is missing" >&2; exit 1; }
+	@$(TILE_ENV) IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
+	  $(PNR)/tile/images.tcl > $(TILE)/logs/images.log 2>&1 || { tail -n 20 $(TILE)/logs/images.log; exit 1; }
+	@echo "images: $(TILE)/$(IMAGE_STAGE)_*.png"
