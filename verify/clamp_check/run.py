@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
-from netlist import CONSTANT, Connectivity, NetlistError, read_cells, read_netlist  # noqa: E402
+from netlist import CONSTANT, Connectivity, NetlistError, enable_root, read_cells, read_netlist  # noqa: E402
 
 CLAMP_NAME = r"(^|[./])u_clamp_\d+[./]g_bit\[\d+\][./]u_and$"
 CLAMP_CELL = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
@@ -17,24 +17,6 @@ def describe(load):
     if instance is None:
         return "port %s" % pin
     return "%s %s pin %s" % (instance.cell, instance.name, pin)
-
-
-def enable_root(connectivity, cells, net):
-    """Walks back from a clamp enable through buffers and inverters to the net that drives them."""
-    parity = 0
-    repeaters = 0
-    while True:
-        drivers = connectivity.drivers.get(net, [])
-        if net.startswith(CONSTANT) or len(drivers) != 1:
-            return net, parity, repeaters, drivers
-        instance, pin = drivers[0]
-        cell = cells.get(instance.cell) if instance else None
-        if cell is None or not cell.function:
-            return net, parity, repeaters, drivers
-        source = [p for p, direction in cell.pins.items() if direction == "input"][0]
-        net = connectivity.net(instance.pins[source][0])
-        parity ^= cell.function == "not"
-        repeaters += 1
 
 
 def main():
@@ -59,7 +41,9 @@ def main():
         cells = read_cells()
         top = modules[arguments.top]
         tile = modules[arguments.tile]
-        connectivity = Connectivity(top, cells, {arguments.tile: tile})
+        # Submodules that synthesis keeps (the pair ORs) are read as blocks with their own ports.
+        blocks = {name: module for name, module in modules.items() if name != arguments.top}
+        connectivity = Connectivity(top, cells, blocks)
     except (NetlistError, OSError) as error:
         print("clamp_check: %s" % error)
         print("clamp_check: 0 passed, 1 failed")

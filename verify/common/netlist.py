@@ -393,3 +393,21 @@ class Connectivity:
         if b.startswith(CONSTANT):
             a, b = b, a
         self.parent[b] = a
+
+
+def enable_root(connectivity, cells, net):
+    """Walks back from an enable pin through buffers and inverters to the net that drives them."""
+    parity = 0
+    repeaters = 0
+    while True:
+        drivers = connectivity.drivers.get(net, [])
+        if net.startswith(CONSTANT) or len(drivers) != 1:
+            return net, parity, repeaters, drivers
+        instance, pin = drivers[0]
+        cell = cells.get(instance.cell) if instance else None
+        if cell is None or not cell.function:
+            return net, parity, repeaters, drivers
+        source = [p for p, direction in cell.pins.items() if direction == "input"][0]
+        net = connectivity.net(instance.pins[source][0])
+        parity ^= cell.function == "not"
+        repeaters += 1

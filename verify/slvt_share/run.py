@@ -34,6 +34,8 @@ def netlist_masters(path):
 
 
 def odb_masters(path):
+    if not os.path.isfile(path):
+        raise NetlistError("cannot read %s" % path)
     environment = dict(os.environ, SLVT_ODB=path)
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(here, "masters.tcl")],
                          env=environment, capture_output=True, text=True, timeout=600)
