@@ -120,10 +120,9 @@ signoff-tile: final-tile
 signoff-top: final-top signoff-tile
 	$(SIGNOFF) run signoff/dcc_top.toml
 
-signoff-scripts:
-	@echo "signoff: flat timing, the clamp check, the power-off, scan and reset simulations," \
-	  "the SLVT share and the IR maps have no scripts yet" >&2
-	@exit 1
+# OWN CHECKS
+# signoff-scripts and the checks it runs are in these two files.
+include verify/checks.mk verify/signoff.mk
 
 # HAND-OFF VIEWS
 views: views-tile views-top

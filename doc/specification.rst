@@ -717,10 +717,11 @@ on the inputs is the shortest top path into a tile pin at FF (a flop's clock to 
 select and one repeater), so the tile's pin registers need no hold buffers of their own. Flat timing
 across both levels checks both sums.
 
-VDD and VDD_CMP are separate rails and can sit at different points of their range. Every path across
-the tile boundary must therefore also close with the rails at opposite ends: the tile's cells at the
-slow corner against the top's at the fast one, and the reverse, for setup and for hold. Flat timing
-applies this as a derate on the cells of one rail at a time. That run is not built yet.
+VDD and VDD_CMP are separate rails and can sit at different points of their range, 0.63 V to 0.77 V,
+while process and temperature are the die's. Every path across the tile boundary must therefore also
+close with the rails at opposite ends, for setup and for hold. A cell at 0.63 V is taken as 1.23 times
+slower than at 0.77 V (alpha-power law, 0.25 V threshold, alpha 1.3), and flat timing applies that
+ratio to the cells of one rail at a time, in both directions at SS and at FF.
 
 
 Power intent
