@@ -53,7 +53,8 @@ First review
      - serious
      - Every per-block store has ``ceil(lifetime / 8)`` copies and ``RAW_BUFFERS = ceil(W / 8)`` is the
        tile's default. An assertion checks that no copy is written before its last read.
-     - ``+test=workload`` (every block raw), ``+test=mixed``, the tile's store assertion in every run
+     - ``+test=workload`` (every block raw), ``+test=mixed``, the tile's store assertion in every run,
+       sign-off's gate-level simulation of both netlists (tile: run r10)
    * - R4
      - ``rst_n`` fell with ``in_valid`` high and a block was taken in the first reset cycle while
        ``IN_REG`` cleared. A ring packet in the first cycle after ``ring_rst_n`` rose was neither
@@ -189,6 +190,6 @@ Second review
        at its low limit and VDD nominal, the tile's clock insertion and data paths slow against the
        top's. That costs setup on the result path and hold on the group bus path.
      - serious
-     - Planned. Flat timing runs of both levels with a derate on the cells of one rail at a time. The
-       script is not built yet.
-     - flat timing script (planned)
+     - Flat timing runs of both levels with one rail's cells 1.23 times slower or faster than the
+       other's (0.63 V against 0.77 V), each rail in turn, at SS and at FF.
+     - ``make flat-timing`` (four opposite-rail runs)

@@ -83,4 +83,15 @@ period, with placement parasitics unless a record says otherwise.
      - 8,334 router markers after iteration 1
      - 5,206
      - 7f6212c
-     - tree skew of 218 ps to fix before routing again
+     - hold repair to fix before routing again (r10)
+   * - `r10 <r10_tile_route_signoff.rst>`_
+     - tile
+     - GDS, full sign-off
+     - +8.8 (extracted)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 4,891
+     - RTL of 9703388, flow of this record
+     - SIGNOFF PASS in func and shift

@@ -18,6 +18,8 @@ report_corners
 # Extraction sees more wire capacitance than the estimate that repair used, which leaves a few dozen
 # pins past the library's 320 ps slew limit. Each such net's driver moves to the next faster
 # threshold voltage. The flavours share their layout, so no wire moves and the route stays clean.
+# Extraction also drops the router's patches from this session's database, so the swaps are written
+# out and applied to the routed database in a session of their own (eco_apply.tcl).
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -41,6 +43,7 @@ proc faster_master {name} {
 }
 
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= 2} {incr round} {
   set violators [slew_violators]
   puts "ECO: round $round, [llength $violators] pins over the slew limit"
@@ -66,6 +69,7 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     replace_cell $cell $faster
+    lappend swaps [list [[sta::sta_to_db_inst $cell] getName] $faster]
     incr swapped
   }
 }
@@ -74,4 +78,9 @@ puts "ECO: $swapped drivers swapped, $left pins still over the slew limit"
 
 report_corners
 report_check_types -max_slew -max_capacitance -violators
-write_db $build_dir/eco.odb
+
+set out [open $build_dir/eco_swaps.txt w]
+foreach swap $swaps {
+  puts $out $swap
+}
+close $out

@@ -21,9 +21,13 @@ if {[catch {
 
   # ROUTING
   # Signal wiring on M2 to M5 over the cells, without the power grid.
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible false
+  foreach layer {M2 M3 M4 M5} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   save_image -area $area -width 1200 $build_dir/${stage}_routing.png
 
   # CLOCK TREE

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/../checks.tcl
+
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# THRESHOLD VOLTAGE SWAPS
+set swaps [open $build_dir/eco_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  lassign $line name master
+  set inst [$block findInst $name]
+  set cell [$db findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "ECO: cannot swap $name to $master"
+  }
+  if {![$inst swapMaster $cell]} {
+    error "ECO: $name does not fit $master"
+  }
+  incr count
+}
+close $swaps
+puts "ECO: $count drivers swapped"
+
+global_connect
+check_supplies 1
+if {![design_is_routed]} {
+  error "the tile has unrouted nets after the ECO"
+}
+write_db $build_dir/eco.odb

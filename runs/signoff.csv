@@ -1,0 +1,17 @@
+name,figure,value
+dcc_tile,bench_blocks_per_cycle,1
+dcc_tile,bench_latency_cycles,19
+dcc_tile,bench_sustained_end_ns,741.67
+dcc_tile,bench_sustained_start_ns,139.093
+dcc_tile,cell_area_um2,4891.28
+dcc_tile,core_area_um2,7759.83
+dcc_tile,die_area_um2,7990.07
+dcc_tile,excepted_endpoints,0
+dcc_tile,exceptions,2
+dcc_tile,hold_slack_ns,0.001572
+dcc_tile,period_ns,0.943
+dcc_tile,power_mw,13.5447
+dcc_tile,setup_slack_ns,0.008809
+dcc_tile,synth_cells,27783
+dcc_tile,timed_endpoints,23970
+dcc_tile,wire_length_um,247680
