@@ -17,3 +17,15 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join $constraints_dir analysis.sdc]
 source [file join $constraints_dir dcc_top.ports.sdc]
 source [file join $constraints_dir dcc_top.crossings.sdc]
+
+# CLAMP ENABLE
+# The clamp register changes only while the clamp cells pass zeros (the tiles leave reset as the
+# clamps open) or while the output stage discards the blocks in flight (it masks them with the
+# clamp register itself as the clamps close). A change that passes a clamp cell's enable is never
+# captured in its first cycle, so the enable tree across the die has two core cycles. The RTL's
+# clamp_change assertion checks this in every bench run.
+set clamp_register [get_cells {u_control.clamp$*}]
+set clamp_enables [get_pins {u_clamp_*.g_bit*.u_and/B}]
+set_multicycle_path -setup 2 -from $clamp_register -through $clamp_enables
+# Clamp enable: the hold check stays at the launch edge of those paths.
+set_multicycle_path -hold 1 -from $clamp_register -through $clamp_enables

@@ -3,9 +3,10 @@
 # build/dcc_tile by default, or the placed tile's in build/dcc_tile/placed for early floorplan work.
 TILE_VIEW_DIR ?= $(TILE)
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE_VIEW_DIR)/dcc_tile.lef \
-  TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib POWER_TOML=$(POWER_TOML)
+  TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib TILE_VIEW_DIR=$(TILE_VIEW_DIR) POWER_TOML=$(POWER_TOML)
+TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib
 
-.PHONY: floorplan-top place-top groute-top images-top views-top final-top
+.PHONY: floorplan-top place-top groute-top images-top cts-top route-top views-top final-top
 
 # TOP STAGES
 floorplan-top: $(TOP)/pdn.odb
@@ -36,14 +37,14 @@ $(TOP)/place_gp.hash: $(TOP)/pdn.odb $(TOP_CONSTRAINTS) $(PNR)/top/global_place.
 $(TOP)/place_gp.odb: $(TOP)/place_gp.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_place.tcl,$(TOP)/logs/global_place.log)
 
-$(TOP)/place.hash: $(TOP)/place_gp.odb $(PNR)/detail_place.tcl $(PNR)/checks.tcl FORCE
+$(TOP)/place.hash: $(TOP)/place_gp.odb $(TOP_CONSTRAINTS) $(PNR)/top/detail_place.tcl $(PNR)/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/place.odb: $(TOP)/place.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/detail_place.tcl,$(TOP)/logs/detail_place.log)
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/detail_place.tcl,$(TOP)/logs/detail_place.log)
 
 # The global route writes its database before it judges the overflow, so the pictures can be
 # drawn from a rejected floorplan too.
-$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl FORCE
+$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl $(PNR)/top/top_logic_adjustment.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_route.tcl,$(TOP)/logs/global_route.log)
@@ -54,7 +55,51 @@ $(TOP)/floorplan.png: $(PNR)/top/images.tcl FORCE
 	  > $(TOP)/logs/images.log 2>&1 || { tail -n 20 $(TOP)/logs/images.log; exit 1; }
 	@echo "images: $(TOP)/floorplan.png $(TOP)/congestion.png"
 
-# LATER STAGES
-final-top views-top:
-	@echo "$@: clock tree and detailed routing of the top are not written yet" >&2
-	@exit 1
+# CLOCK TREE
+cts-top: $(TOP)/cts.odb
+$(TOP)/cts.hash: $(TOP)/place.odb $(TOP_CONSTRAINTS) $(TILE_VIEWS_USED) $(PNR)/top/corners.tcl $(PNR)/top/cts.tcl \
+  $(PNR)/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/cts.tcl,$(TOP)/logs/cts.log)
+
+# ROUTING
+route-top: $(TOP)/route.odb
+$(TOP)/route.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl $(PNR)/top/top_logic_adjustment.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+
+# FINAL DATABASE
+final-top: $(TOP)/final.odb $(TOP)/final.gds
+$(TOP)/final.hash: $(TOP)/route.odb $(PNR)/top/corners.tcl $(PNR)/top/finish.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/final.odb: $(TOP)/final.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/finish.tcl,$(TOP)/logs/finish.log)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+# GDS
+# The routed tile's own GDS fills the eight tile instances. The placed tile has
+# none, so the top's GDS waits for the routed tile.
+TOP_TILE_GDS := $(TILE)/final.gds
+$(TOP)/final.gds: $(TOP)/final.def
+	@test -f $(TOP_TILE_GDS) || { echo "final-top: no tile GDS ($(TOP_TILE_GDS)), route the tile first (make final-tile)" >&2; exit 1; }
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TILE_LEFS) $(TILE_VIEW_DIR)/dcc_tile.lef --reference-dir $(TOP)
+	$(KLAYOUT) -zz -rd design_name=dcc_top -rd in_def=$(TOP)/final.def -rd in_files="$(TILE_CELL_GDS) $(TOP_TILE_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+	@echo "gds: $@"
+
+# HAND-OFF VIEWS
+# The top's abstract and timing views, one session a corner, each with the
+# tile's view of the same corner.
+views-top: $(TOP)/dcc_top.lef
+$(TOP)/views.hash: $(TOP)/final.odb $(TOP_CONSTRAINTS) $(PNR)/top/views.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/dcc_top.lef: $(TOP)/views.hash
+	$(call openroad_stage,CORNER=SS $(TOP_ENV),$(PNR)/top/views.tcl,$(TOP)/logs/views_slow.log)
+	$(call openroad_stage,CORNER=TT $(TOP_ENV) TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_typical.lib,$(PNR)/top/views.tcl,$(TOP)/logs/views_typical.log)
+	$(call openroad_stage,CORNER=FF $(TOP_ENV) TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_fast.lib,$(PNR)/top/views.tcl,$(TOP)/logs/views_fast.log)
+$(TOP)/dcc_top_slow.lib $(TOP)/dcc_top_typical.lib $(TOP)/dcc_top_fast.lib: $(TOP)/dcc_top.lef

@@ -79,6 +79,13 @@ foreach inst [$block getInsts] {
   }
 }
 set band_area [cell_area $band_cells]
+
+# The odd group bus climbs to spine C above column 2 and runs west along it
+# to tiles 5 and 7 and then down to column 0, by a repeater per bit in each
+# column that the placement stage adds to the band. The band therefore spans
+# all three columns.
+set band_repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set band_area [expr {$band_area + 3 * 512 * [um [$band_repeater getWidth]] * [um [$band_repeater getHeight]]}]
 set control_area [cell_area $control_cells]
 set spine_area [cell_area $spine_cells]
 
@@ -111,8 +118,8 @@ set spine_a_rows_width [expr {$die_width - 2 * $margin_x}]
 set spine_a_rows [expr {int(ceil($spine_area / $utilization / $spine_a_rows_width / (2 * $row))) * 2 * $row}]
 set spine_a [expr {$spine_a_rows + 2 * $halo}]
 
-set band_width [expr {2 * $tile_width + $channel}]
-set band_rows [expr {int(ceil($band_area / $utilization / $band_width / $row)) * $row}]
+set band_width [expr {3 * $tile_width + 2 * $channel}]
+set band_rows [expr {int(round($band_area / $utilization / $band_width / $row)) * $row}]
 if {$band_rows + 2 * $halo > $spine_c} {
   error "spine C band needs $band_rows um, more than the channel holds"
 }
@@ -194,7 +201,7 @@ proc add_rows {name x1 y1 x2 y2} {
   }
 }
 set spine_a_box [list $margin_x [expr {$spine_a_y + $halo}] [expr {$die_width - $margin_x}] [expr {$row_y(1) - $halo}]]
-set band_box [list [column_x 0] [expr {$row_y(2) - $halo - $band_rows}] [expr {[column_x 1] + $tile_width}] [expr {$row_y(2) - $halo}]]
+set band_box [list [column_x 0] [expr {$row_y(2) - $halo - $band_rows}] [expr {[column_x 2] + $tile_width}] [expr {$row_y(2) - $halo}]]
 set control_box [list $margin_x $control_y [expr {$margin_x + $control_width}] [expr {$control_y + $control_rows}]]
 add_rows spine_a {*}$spine_a_box
 add_rows spine_c_band {*}$band_box

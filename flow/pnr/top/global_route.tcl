@@ -14,15 +14,15 @@ set tech [ord::get_db_tech]
 # LAYER ADJUSTMENTS
 # The platform's adjustment leaves room for pin access among standard
 # cells. M6 and M7 hold no pins in the top (cell pins are on M1 and M2, tile
-# pins on M3 and M5), and over the tiles they are the only layers, with
-# vias only at the ends of each run. So those two are derated less. The
-# first route's overflow on them lay over the tiles (166,506 of 184,492 on
-# M6 and 74,212 of 76,280 on M7).
-set adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+# pins on M3 and M5), so they are derated less, and over the tiles not at
+# all: there they carry only through wires, and the router already takes
+# five of every nine M6 tracks over a hard macro for itself.
+set adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0}
 set_routing_layers -signal M2-M7 -clock M4-M7
 dict for {layer value} $adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
+source [file dirname [info script]]/top_logic_adjustment.tcl
 file delete -force $build_dir/congestion.rpt
 global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
 write_db $build_dir/groute.odb

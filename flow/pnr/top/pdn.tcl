@@ -137,7 +137,10 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
-add_pdn_connect -grid top_grid -layers {M5 M8}
+# A full via stack from an M5 strap to an M8 strap is as tall as the M8
+# strap and cut every M6 track under it, every 2.7 um along the spines, so
+# the stacks keep two cut rows.
+add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2
 
 # TILE GRID
 # Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving

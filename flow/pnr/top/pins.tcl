@@ -62,26 +62,56 @@ proc place_row {names layers edge start end fixed} {
 }
 
 # BLOCK OUTPUT
-# The output stage sends beat 0 (bits 0 to 511) down across column 1 and
-# beat 1 down across column 2. Bit k leaves straight under bit k of the
-# tile result pins, so the wires over tiles 0 and 2 need no jog.
+# Every output pin lies under column 1 and the column 1/2 channel, with bits
+# k and k+512 side by side. The output stage takes each bit of both halves
+# from both group result buses, and the sources of those buses lie in
+# columns 0 to 2, so column 1 is the one place that every bit reaches in
+# three wires across spine A (the two group buses and the column 2 result).
+# Pins follow the tile's result pins in order and spread evenly over the
+# free M7 tracks, which leaves the tile grid's M7 straps (2.7 um into each
+# tile, then every 10.8 um) clear, so every output runs straight down.
+set strap_offset 2.7
+set strap_pitch 10.8
+set strap_span {-0.4 1.05}          ;# strap pair and a track of clearance
+set out_pins {}
 set out_data [bus_bits out_data*]
 set half [expr {[llength $out_data] / 2}]
 for {set k 0} {$k < $half} {incr k} {
   set offset [tile_pin_x "res_data\[$k\]"]
-  place_one [lindex $out_data $k] M7 south [expr {$column_1 + $offset}] 0
-  place_one [lindex $out_data [expr {$k + $half}]] M7 south [expr {$column_2 + $offset}] 0
+  lappend out_pins [list $offset 0 [lindex $out_data $k]] [list $offset 1 [lindex $out_data [expr {$k + $half}]]]
 }
-place_one out_valid M7 south [expr {$column_1 + [tile_pin_x res_valid]}] 0
+lappend out_pins [list [tile_pin_x res_valid] 0 out_valid]
 set index 0
 foreach name [bus_bits out_sector_count*] {
-  place_one $name M7 south [expr {$column_1 + [tile_pin_x "res_count\[$index\]"]}] 0
+  lappend out_pins [list [tile_pin_x "res_count\[$index\]"] 0 $name]
   incr index
 }
-set sources {res_valid res_count[0] res_count[1] res_count[2]}
-foreach name [bus_bits out_sector_en*] source $sources {
-  place_one $name M7 south [expr {$column_2 + [tile_pin_x $source]}] 0
+foreach name [bus_bits out_sector_en*] {
+  lappend out_pins [list [tile_pin_x res_valid] 1 $name]
 }
+set out_pins [lmap pin [lsort -real -index 0 [lsort -integer -index 1 $out_pins]] {lindex $pin 2}]
+
+lassign [dict get $tracks M7] track_offset track_pitch
+set slots {}
+for {set x [expr {$track_offset + ceil(($column_1 + 0.2 - $track_offset) / $track_pitch) * $track_pitch}]} \
+    {$x < $column_2 - 0.2} {set x [expr {$x + $track_pitch}]} {
+  set into [expr {fmod($x - $column_1 - $strap_offset, $strap_pitch)}]
+  set over_strap [expr {$x < $column_1 + $tile_width && ($into > [lindex $strap_span 0] + $strap_pitch || \
+    ($into > [lindex $strap_span 0] && $into < [lindex $strap_span 1]))}]
+  if {!$over_strap} {
+    lappend slots $x
+  }
+}
+if {[llength $slots] < [llength $out_pins]} {
+  error "[llength $out_pins] output pins for [llength $slots] free M7 tracks"
+}
+set step [expr {double([llength $slots] - 1) / ([llength $out_pins] - 1)}]
+set index 0
+foreach name $out_pins {
+  place_one $name M7 south [lindex $slots [expr {int(round($index * $step))}]] 0
+  incr index
+}
+puts "PINS: south edge [llength $out_pins] outputs on [llength $slots] free M7 tracks"
 
 # BLOCK INPUT
 # Bits k and k+512 share an edge. Even bits enter on the notch's south

@@ -1,0 +1,65 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set tile_view_dir $::env(TILE_VIEW_DIR)
+
+# CELL LIBRARIES
+# Repair after the tree sees both corners in one session, so that hold buffers
+# meet the fast corner without costing setup at the slow one. Each corner
+# reads the tile's own view of that corner.
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+define_corners slow fast
+foreach {scene corner} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+      lassign [split $group _] kind stem
+      read_liberty -corner $scene $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$stem
+    }
+  }
+  read_liberty -corner $scene $tile_view_dir/dcc_tile_$scene.lib
+}
+
+set ::sdc_scan_free 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# The tile's insertion delay is the mean of the rising and falling clock-tree
+# paths of its Liberty view, as the tree builder reads it.
+proc tile_insertion_delay {scene} {
+  set view [open $::tile_view_dir/dcc_tile_$scene.lib]
+  set text [read $view]
+  close $view
+  set delays [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-\d.]+)"\);} $text]
+  if {[llength $delays] != 3} {
+    error "no max_clock_tree_path on the clock pin of $::tile_view_dir/dcc_tile_$scene.lib"
+  }
+  return [expr {([lindex $delays 1] + [lindex $delays 2]) / 2}]
+}
+
+# Clock arrival at the top's registers against that at each tile's registers
+# (its clock pin plus its insertion delay), in ps. The signoff helpers that
+# the constraints source give both.
+proc report_tile_balance {} {
+  foreach scene {slow fast} {
+    set delay [tile_insertion_delay $scene]
+    set mean [mean_clock_arrival clk $scene]
+    set line [format "TILE CLOCK %s: top registers %.0f ps, tile insertion %.0f ps, tile registers" $scene $mean $delay]
+    foreach tile [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]] {
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $tile/clk] vertices] 0] rise]
+      set pin [sta::time_sta_ui [dict get $arrival clk $scene]]
+      append line [format " %.0f" [expr {$pin + $delay}]]
+    }
+    puts $line
+  }
+}
+
+proc report_corners {} {
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -scenes $scene -format slack_only
+    }
+  }
+  report_tns -max
+  report_tns -min
+  report_clock_skew -setup
+  report_clock_skew -hold
+}

@@ -1,0 +1,66 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../checks.tcl
+
+read_db $build_dir/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+# The top's long nets run on M6 and M7 over the tiles, so signal wires are
+# estimated with M6's resistance, not the platform's average of the lower
+# layers, which put a repeater every few tens of um on the buses.
+set_wire_rc -signal -layer M6
+set_dont_use $dont_use_cells
+
+# CLOCK WIRES
+# The platform's clock wire estimate is 51 ohm/um, while the trunks run on
+# M4 to M7, so the tree is built and timed with M5's own resistance.
+set_wire_rc -clock -layer M5
+
+# CLOCK TREE
+# The tile clock pins are macro sinks. The tree builder reads each tile's
+# insertion delay from the clock-tree paths of its Liberty view and starts
+# the tile's branch that much earlier than the register tree. Views of the
+# placed tile are written with ideal clocks, and their clock-tree path is the
+# delay of the unbuffered clock net, so with those the tiles are balanced as
+# plain sinks.
+set placed_view [string match */placed [file normalize $tile_view_dir]]
+puts [format "TILE CLOCK: insertion delay %.0f ps in the slow view, %.0f ps in the fast view%s" \
+  [tile_insertion_delay slow] [tile_insertion_delay fast] [expr {$placed_view ? ", not used (placed tile)" : ""}]]
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+  -repair_clock_nets \
+  {*}[expr {$placed_view ? "-no_insertion_delay" : ""}]
+estimate_parasitics -placement
+detailed_placement
+report_clock_skew -setup
+report_clock_latency
+
+# PROPAGATED CLOCKS
+# The port delays count from the mean clock arrival at the registers, so the
+# constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_tile_balance
+report_corners
+
+# TIMING REPAIR
+# Hold is repaired with 20 ps to spare, because flat timing across both
+# levels reads hold inside and at the tile a few ps worse than the views.
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies 1
+
+estimate_parasitics -placement
+report_design_area
+report_tile_balance
+report_corners
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,185 @@
+source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/../checks.tcl
+
+read_db $build_dir/place_gp.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+# The top's long nets run on M6 and M7 over the tiles, so signal wires are
+# estimated with M6's resistance, not the platform's average of the lower
+# layers, which put a repeater every few tens of um on the buses.
+set_wire_rc -signal -layer M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# FANOUT TREES
+# repair_design buffers a net along its Steiner tree. The clamp enable and
+# scan_en reach thousands of cells along the spines, so that gives a chain of
+# some 90 buffers and 3 ns. Both get a tree by location instead: the loads in
+# groups of 24 behind a buffer each, those buffers in groups of 12, and so on
+# up to the driver.
+proc build_fanout_tree {net} {
+  set block [ord::get_db_block]
+  set level 0
+  while {1} {
+    set limit [expr {$level ? 12 : 24}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} {
+      break
+    }
+    set master [[ord::get_db] findMaster [expr {$level ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]]
+    set placed {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend placed [list [expr {$y / [ord::microns_to_dbu 20]}] $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+    set index 0
+    for {set first 0} {$first < [llength $placed]} {incr first $limit} {
+      set group [lrange $placed $first [expr {$first + $limit - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name [$net getName]_tree${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      foreach entry $group {
+        [lindex $entry 3] disconnect
+        [lindex $entry 3] connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    incr level
+  }
+  puts "FANOUT TREE: [$net getName] in $level levels"
+}
+set block [ord::get_db_block]
+build_fanout_tree [$block findNet clamp_pass]
+set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+build_fanout_tree [[$scan_buffer findITerm Y] getNet]
+global_connect
+
+# GROUP BUS REPEATERS
+# A group bus bit runs from its driver above column 2 to the tiles of every
+# column. repair_design strings half a dozen small buffers along such a net,
+# which filled spine A above column 1. Each bit is instead repeated once in
+# every further column at the bit's tile pins, by a repeater that drives that
+# column's loads and the repeater of the next column. The even bus stays in
+# spine A. The odd bus, which serves tiles 5 and 7 in spine C as well as
+# tiles 1 and 3, is repeated in the spine C band from the driver's own column
+# on, so that it climbs to spine C above column 2 and does not run along
+# spine A at all.
+proc middle_row_y {prefix} {
+  set ys [lsort -integer [lmap row [$::block getRows] {
+    expr {[string match ${prefix}_* [$row getName]] ? [lindex [$row getOrigin] 1] : [continue]}
+  }]]
+  return [lindex $ys [expr {[llength $ys] / 2}]]
+}
+set repeaters [list [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] [middle_row_y spine_a] NULL \
+  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y spine_c_band] [$block findGroup spine_c_band]]
+set column_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+    lappend column_tiles [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set column_tiles [lsort -integer -index 0 $column_tiles]
+proc column_of {x} {
+  set column 0
+  foreach entry [lrange $::column_tiles 1 end] {
+    if {$x >= [lindex $entry 0] - [ord::microns_to_dbu 6]} {
+      incr column
+    }
+  }
+  return $column
+}
+set repeated 0
+foreach net [$block getNets] {
+  if {![regexp {^group_bus\\?\[(\d+)\\?\]$} [$net getName] -> bus_bit]} {
+    continue
+  }
+  set bit [expr {$bus_bit % 512}]
+  set driver_box [[[$net getFirstOutput] getInst] getBBox]
+  set driver_column [column_of [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      dict lappend loads [column_of [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm
+    }
+  }
+  lassign [lrange $repeaters [expr {3 * ($bus_bit / 512)}] end] repeater repeater_y band
+  set feed $net
+  for {set column [expr {$band eq "NULL" ? $driver_column - 1 : $driver_column}]} {$column >= 0} {incr column -1} {
+    if {[llength [dict keys $loads]] == 0 || [tcl::mathfunc::min {*}[dict keys $loads]] > $column} {
+      break
+    }
+    set tile [lindex $column_tiles $column 1]
+    set pin_box [[$tile findITerm "blk_data\[$bit\]"] getBBox]
+    set name group_bus_${bus_bit}_column$column
+    set buffer [odb::dbInst_create $block $repeater $name]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    foreach iterm [expr {[dict exists $loads $column] ? [dict get $loads $column] : {}}] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$repeater getWidth]) / 2}] $repeater_y
+    $buffer setPlacementStatus PLACED
+    if {$band ne "NULL"} {
+      $band addInst $buffer
+    }
+    set feed $branch
+    incr repeated
+  }
+}
+puts "GROUP BUS: $repeated repeaters"
+global_connect
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# LEGALIZATION
+# Port buffers of the notch and north edges start far from any row, since
+# the channels have none, so the legalizer may move a cell across the die.
+detailed_placement -max_displacement {400 400}
+
+# TIMING REPAIR
+# Legalization carries the ring ports' buffers from the north edge down to
+# spine A, so the nets it stretched are repaired again first.
+estimate_parasitics -placement
+repair_design
+# Pin swaps and clones of a clamp would move a tile output net, which is
+# don't-touch, so both moves are left out.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+global_connect
+detailed_placement
+optimize_mirroring
+
+# Fences are dropped once the cells are legal, because check_placement
+# fails on a fenced block whose rows cover only part of the core.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+check_placement -verbose
+check_supplies 1
+check_macros
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/place.odb

@@ -1,0 +1,65 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../checks.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# The same layers and adjustments as the floorplan's global route stage.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
+  set_global_routing_layer_adjustment $layer $value
+}
+source [file dirname [info script]]/top_logic_adjustment.tcl
+global_route -verbose -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route.rpt
+estimate_parasitics -global_routing
+report_tile_balance
+report_corners
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_route.rpt
+estimate_parasitics -global_routing
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+check_placement -verbose
+
+# ANTENNAS
+# The ASAP7 LEFs carry no antenna rules, so the check is expected to be
+# clean. A violation stops the stage, as the kit has no diode cell.
+if {[check_antennas]} {
+  error "antenna violations after global route, and the kit has no diode cell"
+}
+
+# FILL
+# Fill and decap cells go in ahead of the detailed route, so the router sees
+# their M1 obstructions.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies 1
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $build_dir/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 40 \
+  -verbose 1
+if {[check_antennas]} {
+  error "antenna violations after detailed route"
+}
+
+write_db $build_dir/route.odb

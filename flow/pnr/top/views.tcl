@@ -1,0 +1,21 @@
+source [file dirname [info script]]/../platform.tcl
+
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+set ::sdc_ideal_drivers 1
+read_sdc $::env(SDC_FILE)
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# TIMING VIEW
+# One corner is loaded in this session, with the tile's view of the same
+# corner, so the view carries its own clock-to-output.
+set view [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name dcc_top_$view -cell_name dcc_top $build_dir/dcc_top_$view.lib
+
+# ABSTRACT
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/dcc_top.lef
+}
