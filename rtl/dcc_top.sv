@@ -358,4 +358,13 @@ module dcc_top (
   // Chains 0 to 3 (core clock) and 4 (ring clock) are stitched in the flow.
   assign scan_out[4:0] = 5'd0;
 
+  // CLAMP ENABLE CHECK
+  // The constraints give the clamp enable two core cycles, so the first capture after the clamp
+  // register changes must not depend on it. The tiles then drive zeros, or the clamps close on
+  // compressed blocks that the output stage takes as lost while no bypassed beat is on the buses.
+  clamp_change: assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode)
+    (clamp != $past(clamp)) |->
+      (~|{tile_res_valid, tile_res_count, tile_res_data} ||
+       (clamp && !$past(accept & bypass) && !$past(accept & bypass, 2))));
+
 endmodule

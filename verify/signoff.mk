@@ -20,7 +20,7 @@ CHECK_THREADS ?= 3
 OWN_CHECKS := clamp-check power-off reset-xsim scan-shift slvt-share utilization upf-check
 LEVEL_CHECKS := reset-xsim-tile reset-xsim-top scan-shift-tile scan-shift-top utilization-tile utilization-top
 
-.PHONY: signoff-scripts own-checks checks-bad-inputs $(OWN_CHECKS) $(LEVEL_CHECKS)
+.PHONY: signoff-scripts own-checks checks-bad-inputs clamp-change-bad $(OWN_CHECKS) $(LEVEL_CHECKS)
 
 # The timing scripts add flat-timing, clock-levels and ir-maps in verify/checks.mk.
 signoff-scripts: own-checks flat-timing clock-levels ir-maps
@@ -99,3 +99,8 @@ checks-bad-inputs:
 	@grep -q '%: FAIL$$' $(CHECKS_DIR)/bad/util_inflated.log \
 	  || { echo "utilization did not fail a region with inflated cells" >&2; exit 1; }
 	@echo "utilization: inflated cells failed, as they must ($$(tail -n 1 $(CHECKS_DIR)/bad/util_inflated.log))"
+
+# The clamp enable's two-cycle exception rests on the clamp_change assertion, which must fire on tiles
+# that drive a result while the clamps open.
+clamp-change-bad:
+	sh tests/cases/clamp_change_bad.sh $(CHECKS_DIR)/clamp_change_bad
