@@ -490,9 +490,9 @@ nothing.
 Floorplan
 =========
 
-.. note::
-   The derived sizes below come from the synthesized netlists and the floorplan scripts (runs r04 and
-   r05). The outline is not frozen yet, since the top does not route globally.
+The RTL is frozen, and with it the outline below. Both follow from the synthesized netlists at 58%
+utilization in the tile and 56% in the top-logic regions, as the floorplan script computes them. A
+later RTL change needs a reason from a report, a review finding or a failing test.
 
 The outline is an L, three tile sites across and three up, with the north-east site notched for the
 color cache. From south to north the rows are tile row 0, spine A, tile row 1, spine C, tile row 2 and
@@ -542,29 +542,37 @@ clock, alternating on M3 and M5.
    * - Tile cell area
      - 4,477 um2 after the scan swap
    * - Tile site
-     - 4,477 um2 / 0.58 = 7,719 um2, so a core of 99.8 x 77.8 um and a die of 100.7 x 79.4 um with
-       the pin band (r04). The top of r05 still used the r02 tile of 102.4 x 81.0 um.
+     - 4,477 um2 / 0.58 = 7,719 um2, so a core of 99.8 x 77.8 um and a die of 100.656 x 79.380 um
+       with the pin band
    * - Top logic
-     - 3,192 flip-flops, 4,144 clamps (518 per tile) and 13,802 logic cells in all before placement,
-       about 2,000 um2, plus about 30% for the repeaters that placement adds
+     - 3,192 flip-flops, 4,144 clamps (518 per tile) and 13,802 logic cells in all before placement.
+       Spine A takes 13,904 cells and 2,141 port buffers plus 30% for repeaters, 3,108 um2; the
+       spine C band 1,552 cells, 360 um2
    * - Spine A
-     - 18.36 um tall across the whole outline (r05), with one row of bump sites on its centerline
+     - 18.360 um tall across the whole outline: rows of 325.296 x 17.280 um (5,621 um2, of which 56%
+       holds the 3,108 um2) and a 0.54 um halo on each side, with one row of bump sites on its
+       centerline
    * - Spine C band and channels
-     - spine C 11.88 um with a 3-row band for the clamps and the pair OR of tiles 5 and 7, plain
-       channels 11.66 um
+     - spine C 11.880 um, whose 1.890 um band holds the clamps and the pair OR of tiles 5 and 7;
+       plain channels 11.664 um
    * - Outline
-     - bounding box about 333 x 280 um with the notch of about 104 x 87 um blocked, about 84,000 um2
-       of L (r05)
+     - bounding box 327.888 x 275.400 um (90,300 um2) with the notch of 101.952 x 85.320 um blocked,
+       81,602 um2 of L
 
-Spine A holds the input stage in its east half near the notch, the output stage above columns 1 and 2,
-and the clamps, group ORs and bypass gates of the six tiles that face it. A band along spine C holds
-the clamps and OR of tiles 5 and 7. Block input pins sit on both notch edges with bits ``k`` and
-``k + 512`` on the same edge. Output pins sit on the south edge below columns 1 and 2, straight under the
-output stage. Ring, test and power-control pins sit on the north edge next to the control strip, and
-``clk`` and ``rst_n`` enter at the notch corner.
+Spine A holds the input stage in its east half near the notch, the output stage above column 1 and
+the column 1/2 channel, and the clamps, group ORs and bypass gates of the six tiles that face it. The
+cells of one bus bit (its clamps, column OR, ``IN_REG`` and hold register bits, output flop and port
+buffer) sit at that bit's x. Each group bus bit gets one repeater per column. A band along spine C,
+nine rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the odd group bus,
+which climbs to spine C above column 2 and comes down to column 0 across tile 3. Block input pins sit
+on both notch edges with bits ``k`` and ``k + 512`` on the same edge. Output pins sit on the south
+edge under column 1 and the column 1/2 channel, bits ``k`` and ``k + 512`` side by side, in the order
+of the tile's result pins. Ring, test and power-control pins sit on the north edge next to the control
+strip, and ``clk`` and ``rst_n`` enter at the notch corner.
 
-Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles.
-M8 and M9 carry power only.
+Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles,
+where the global route takes no derating on M6 and M7. M8 and M9 carry power only, and the M5 to M8
+via stacks in the spines keep two cut rows, so M6 runs under the M8 straps.
 
 .. list-table:: Routing cuts (pre-synthesis plan, M7 ends of M6 runs counted)
    :header-rows: 1

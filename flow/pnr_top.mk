@@ -44,7 +44,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 
 # The global route writes its database before it judges the overflow, so the pictures can be
 # drawn from a rejected floorplan too.
-$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl $(PNR)/top/top_logic_adjustment.tcl FORCE
+$(TOP)/groute.hash: $(TOP)/place.odb $(PNR)/top/global_route.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/global_route.tcl,$(TOP)/logs/global_route.log)
@@ -64,11 +64,14 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # ROUTING
+# ALLOW_CONGESTION=1 routes through global route overflow, for a first pass before the floorplan is
+# accepted.
+ALLOW_CONGESTION ?= 0
 route-top: $(TOP)/route.odb
-$(TOP)/route.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl $(PNR)/top/top_logic_adjustment.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/route.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
 
 # FINAL DATABASE
 final-top: $(TOP)/final.odb $(TOP)/final.gds

@@ -84,6 +84,28 @@ period, with placement parasitics unless a record says otherwise.
      - 5,206
      - 7f6212c
      - hold repair to fix before routing again (r10)
+   * - `r07 <r07_top_route.rst>`_
+     - top
+     - clock tree (global route failed)
+     - +9.0 (after the tree)
+     - 0
+     - +17.3 (FF)
+     - 11,831 (not a true count, see r08)
+     - not run
+     - 67,466 (with tiles)
+     - 144ca7e
+     - outputs under column 1, bit-sliced bus cells, odd bus through spine C
+   * - `r08 <r08_top_global_route.rst>`_
+     - top
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - 6,365
+     - not run
+     - 67,466 (with tiles)
+     - 144ca7e with the region adjustment left out
+     - region adjustment dropped; floorplan not accepted
    * - `r10 <r10_tile_route_signoff.rst>`_
      - tile
      - GDS, full sign-off
@@ -93,5 +115,5 @@ period, with placement parasitics unless a record says otherwise.
      - 0
      - 0
      - 4,891
-     - RTL of 9703388, flow of this record
+     - 76807ae, and 570d43b for the RTL assertion
      - SIGNOFF PASS in func and shift

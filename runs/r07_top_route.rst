@@ -216,11 +216,29 @@ Sign-off holds ``scan_en`` by case analysis in every mode, so the path does not 
 The clamp check passes on the netlist after the clock tree (9 passed, 4,144 clamps on
 ``clamp_pass``, up to six repeaters on the enable).
 
+Capacity underflow
+------------------
+
+From r07f on, the global route stage added a region adjustment of 0.10 on M6 and M7 outside the
+tiles, with no layer adjustment on them. The router then warned more than 1,000 times (the message
+limit) that a reduction underflowed, and its resource table gave M6 and M7 36 and 30 times their
+tracks:
+
+.. code-block:: text
+
+   [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65527
+   M6         Horizontal    1193750      43684654          -3559.45%
+   M7         Vertical      2026525      61618120          -2940.58%
+
+Gcells that the grid already fills had their capacity wrapped to about 65,530 tracks, so the figures
+of r07f to r07h are not a true count. Run r08 repeats the global route of the same placement without
+the region adjustment.
+
 Open
 ----
 
-- Global route still overflows by 11,831, so the floorplan is not accepted and the top was not
-  routed in detail. No final database, DEF or GDS of the top exists. The rest lies in a cloud at the
+- Global route still overflows (11,831 as reported here, 6,365 without the region adjustment in r08),
+  so the floorplan is not accepted and the top was not routed in detail. No final database, DEF or GDS of the top exists. The rest lies in a cloud at the
   west edge of column 2, where the odd input bits turn east from the column 1/2 channel towards
   ``IN_REG`` while the column 2 result and the even bus run west, and in M4 and M7 at the M5 straps
   in spine A above column 1.

@@ -40,8 +40,9 @@ proc build_fanout_tree {net} {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       set name [$net getName]_tree${level}_$index
+      # A net and an instance of one name are not legal Verilog, so the branch net takes a suffix.
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_y]
       foreach entry $group {
         [lindex $entry 3] disconnect
         [lindex $entry 3] connect $branch
@@ -121,7 +122,7 @@ foreach net [$block getNets] {
     set pin_box [[$tile findITerm "blk_data\[$bit\]"] getBBox]
     set name group_bus_${bus_bit}_column$column
     set buffer [odb::dbInst_create $block $repeater $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $branch
     foreach iterm [expr {[dict exists $loads $column] ? [dict get $loads $column] : {}}] {

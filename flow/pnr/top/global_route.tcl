@@ -22,7 +22,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 dict for {layer value} $adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-source [file dirname [info script]]/top_logic_adjustment.tcl
+# A region adjustment of M6 and M7 outside the tiles wrapped the capacity of gcells that the grid
+# already fills to about 65,530 tracks (GRT-0113), so none is used.
 file delete -force $build_dir/congestion.rpt
 global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
 write_db $build_dir/groute.odb

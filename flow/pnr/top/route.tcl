@@ -10,12 +10,14 @@ set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # The same layers and adjustments as the floorplan's global route stage.
+# Until the floorplan is accepted, ALLOW_CONGESTION=1 lets a first pass route
+# through the overflow, so that every later check can run on its result.
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
   set_global_routing_layer_adjustment $layer $value
 }
-source [file dirname [info script]]/top_logic_adjustment.tcl
-global_route -verbose -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route.rpt
+global_route -verbose -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route.rpt \
+  {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 estimate_parasitics -global_routing
 report_tile_balance
 report_corners

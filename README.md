@@ -7,43 +7,43 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Placed top level on the L outline, run r05](runs/img/r05_top_floorplan.png)
+![Placed top level on the L outline, run r07](runs/img/r07_top_floorplan.png)
 
-The design is not signed off. Both levels are placed at full size. The tile meets its timing at
-placement and routes globally without overflow (run r04). The top does not yet route globally
-(131,086 overflow in run r05, down from 493,526 in r03), and its open items stand in
-`signoff/pending`.
+The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
+(run r10). The top is not. It is placed with met timing and has its clock tree, but its global route
+still overflows (6,365 in run r08), so it has no detailed route, GDS or sign-off run yet. The open items stand
+in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload` at 9703388 |
-| Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass` at 9703388 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile WNS +100 ps after placement; top -426 ps after placement | r04 (c48dd39), r05 (9703388) |
-| Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops | r04 |
+| Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
+| Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top +21.5 ps placed, +9.0 ps after its clock tree | r10, r07 |
+| Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
-| Tile utilization | 58% | 59% | r04 |
-| Top-logic utilization | 56% | 58.8% spine A, 52.1% spine C band (before the column pairs) | r03 |
-| Top global route | no overflow | 131,086 overflow, not accepted | r05 |
-| SLVT share | at most 25% of cells | 0% after synthesis | own SLVT count |
-| Static IR drop | at most 3% at 1.25 times peak power | not run | |
-| Clamps | every tile-to-top net clamped | passes on the synthesized top and on the placed top of r05 (4,144 clamps) | own clamp check, r05 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the synthesized netlists | own power-off simulation |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; no full run yet | CI |
+| Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
+| Top-logic utilization | 56% | spine A 51.7%, spine C band 58.4%, control strip 55.8% | r07 |
+| Top global route | no overflow | not met: 6,365 overflow, every planned cut under 75% | r08 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 0.3% with the placed top | own SLVT count |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top not run | r10 |
+| Clamps | every tile-to-top net clamped | passes on the top after its clock tree (4,144 clamps) | own clamp check, r07 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the placed top (instance names mended, see verify/README.rst) with the routed tile | own power-off simulation |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: lock, design, bench, coverage and mutants pass, no full run | r10, CI |
 
 ## Status
 
 Closed: the specification, interface description and design review table (doc/), the reference
-model, the RTL of both levels, the self-checking testbench with coverage and mutants, the constraints
-of every mode, synthesis, scan insertion and the tile's placement and global route.
+model, the RTL of both levels, which is frozen with the outline, the self-checking testbench with
+coverage and mutants, the constraints of every mode, the power intent, synthesis, scan insertion, and
+the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
+sign-off run.
 
-Open: the top's global route and placed timing (r05 gives the remaining causes), the tile's clock
-tree skew of 218 ps and its unfinished first detailed route (r06), the top's clock tree and routing,
-GDS, the hand-off views and every layout check of `signoff`. The flat timing
-script, the opposite-rail timing runs, the IR maps and a complete `make signoff` have not been
-written. The own checks have run on synthesized and placed netlists only, since no final netlist
-exists yet.
+Open: the top's global route, and with it the top's detailed route, GDS, views and its full sign-off
+run in func, bypass and shift. The flat timing across both levels, the clock levels measure and the
+IR maps of the top are written and seen to fail on bad inputs, but need the top's final netlist,
+parasitics and drop results. `make signoff` has not been run from a clean checkout.
 
 ## Tools
 
@@ -57,9 +57,11 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
                        # the tile through global placement, early sign-off runs, floorplan check
     make synth         # both levels through ORFS synthesis
     make place-tile    # the tile through global placement
-    make groute-top    # the top through global route on the tile abstract
-    make final-tile    # the tile through clock tree, routing and GDS
-    make signoff       # every level and the project's own checks (stages after global route missing)
+    make groute-top    # the top through global route on the tile's views
+    make final-tile    # the tile through clock tree, routing, ECO and GDS
+    make views-tile    # the routed tile's abstract and timing views, one corner a session
+    make final-top     # the top through clock tree, routing and GDS
+    make signoff       # every level, then the project's own checks (verify/)
 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`.
 
@@ -70,10 +72,10 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 | `doc/` | specification, interface description, design review table |
 | `model/` | Python reference model, decoder, vector generator and their tests |
 | `rtl/` | SystemVerilog of both levels and the cell wrappers |
-| `tb/` | top-level testbench |
-| `constraints/` | SDC by level and mode |
+| `tb/` | top-level testbench and its description |
+| `constraints/` | SDC by level and mode, and the power intent (UPF) |
 | `flow/` | synthesis settings, place-and-route stages, scan scripts, floorplan check |
-| `verify/` | clamp check, scan shift, reset and power-off simulations, SLVT count |
+| `verify/` | flat timing, clock levels, IR maps, clamp and UPF checks, scan shift, reset and power-off simulations, SLVT and utilization |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | run table and run records |
 | `tests/cases/` | vectors and the bad inputs that the own checks must fail on |
