@@ -98,13 +98,13 @@ period, with placement parasitics unless a record says otherwise.
    * - `r08 <r08_top_global_route.rst>`_
      - top
      - global route (failed)
-     - not judged
+     - +21.5 (placed)
      - not judged
      - not judged
      - 6,365
      - not run
      - 67,466 (with tiles)
-     - 144ca7e with the region adjustment left out
+     - e3fa17c
      - region adjustment dropped; floorplan not accepted
    * - `r10 <r10_tile_route_signoff.rst>`_
      - tile

@@ -5,7 +5,9 @@ The placement of r07h (after the clock tree stage's inputs, with the routed tile
 globally again by the floorplan's global route stage, with the region adjustment of M6 and M7 outside
 the tiles left out. M2 to M5 keep 0.25 and M6 and M7 have no adjustment anywhere. The router gave no
 GRT-0113 warning, and its resource table kept M6 and M7 at their real track counts (1,193,750 and
-2,026,525). The stage now runs this way.
+2,026,525). The stage now runs this way. The committed flow at e3fa17c, rebuilt from synthesis through
+global route, gave the same figures below, with +21.5 ps of placed WNS at SS and 74% utilization of
+the core with the tiles.
 
 .. code-block:: text
 
