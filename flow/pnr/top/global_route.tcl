@@ -24,8 +24,17 @@ dict for {layer value} $adjustment {
 }
 # A region adjustment of M6 and M7 outside the tiles wrapped the capacity of gcells that the grid
 # already fills to about 65,530 tracks (GRT-0113), so none is used.
+
+# TILE CAPACITY
+# The global router withholds five of every nine M6 tracks over an instance of a BLOCK master,
+# whatever its obstructions, while the detailed router loses only the tile grid's straps there. The
+# tile is typed PAD while the global router runs, which keeps its M1 to M5 obstructions and its pin
+# access from outside, and is a BLOCK again before anything else reads it.
+set tile_master [[ord::get_db] findMaster dcc_tile]
+$tile_master setType PAD
 file delete -force $build_dir/congestion.rpt
-global_route -verbose -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+$tile_master setType BLOCK
 write_db $build_dir/groute.odb
 
 # OVERFLOW
