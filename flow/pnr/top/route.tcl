@@ -17,10 +17,12 @@ foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
   set_global_routing_layer_adjustment $layer $value
 }
 # The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
-# stage, and is a BLOCK again for repair and detailed routing.
+# stage, and is a BLOCK again for repair and detailed routing. On the floorplan's placement, ten rip-up
+# rounds took 15 minutes and left an overflow of 259 to the detailed router, where thirty took 95
+# minutes to leave 82.
 set tile_master [[ord::get_db] findMaster dcc_tile]
 $tile_master setType PAD
-global_route -verbose -congestion_iterations 30 -congestion_report_file $build_dir/congestion_route.rpt \
+global_route -verbose -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route.rpt \
   {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 $tile_master setType BLOCK
 estimate_parasitics -global_routing
