@@ -112,13 +112,16 @@ ci-checks: place-tile
 
 # SIGN-OFF
 .PHONY: signoff-tile signoff-top signoff-scripts
-signoff: signoff-tile signoff-top signoff-scripts
+# The own checks read the final views and the sign-off runs' results, and build neither, so they
+# start only once both runs have ended.
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory signoff-scripts
 
 signoff-tile: final-tile
-	$(SIGNOFF) run signoff/dcc_tile.toml
+	$(SIGNOFF) run --record signoff/dcc_tile.toml
 
 signoff-top: final-top signoff-tile
-	$(SIGNOFF) run signoff/dcc_top.toml
+	$(SIGNOFF) run --record signoff/dcc_top.toml
 
 # OWN CHECKS
 # signoff-scripts and the checks it runs are in these two files.
