@@ -16,7 +16,6 @@ FORCE:
 WRAPPER_RTL := rtl/dcc_clock_gate.sv rtl/dcc_sync.sv rtl/dcc_reset_sync.sv rtl/dcc_clamp.sv
 TILE_RTL := $(sort $(wildcard rtl/dcc_tile*.sv)) $(WRAPPER_RTL)
 TOP_RTL := $(sort $(wildcard rtl/dcc_top*.sv)) $(TILE_RTL)
-TILE_VIEWS := $(wildcard build/dcc_tile/dcc_tile.lef build/dcc_tile/dcc_tile_*.lib)
 
 # ORFS SYNTHESIS
 # The platform overwrites DONT_USE_CELLS, so the list is given on make's command line. DFFHQx4 is
@@ -34,7 +33,7 @@ synth-top: build/dcc_top/synth.v build/dcc_top/synth_report.txt
 build/dcc_tile/synth.hash: $(TILE_RTL) flow/dcc_tile/config.mk flow/synth/keep_cells.tcl FORCE
 	@$(STAMP) $@ -t "$(DONT_USE_CELLS)" $(filter-out FORCE,$^)
 
-build/dcc_top/synth.hash: $(TOP_RTL) $(TILE_VIEWS) flow/dcc_top/config.mk flow/synth/keep_cells.tcl \
+build/dcc_top/synth.hash: $(TOP_RTL) flow/dcc_top/config.mk flow/synth/keep_cells.tcl \
   flow/synth/dcc_top.canonicalize.tcl FORCE
 	@$(STAMP) $@ -t "$(DONT_USE_CELLS)" $(filter-out FORCE,$^)
 

@@ -17,24 +17,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# TILE VIEWS
-# Until the tile has its abstract and timing views, synthesis keeps dcc_tile as a black box and reads
-# its RTL for the ports. Once the views exist, the Liberty cell alone defines dcc_tile. The tile's RTL
-# is then left out, because slang turns the genvars of a black-boxed module into instance parameters
-# (i on every u_tile_N), which the Liberty cell does not have.
-TILE_VIEWS = build/dcc_tile/dcc_tile.lef \
-             build/dcc_tile/dcc_tile_slow.lib \
-             build/dcc_tile/dcc_tile_typical.lib \
-             build/dcc_tile/dcc_tile_fast.lib
-ifeq ($(words $(wildcard $(TILE_VIEWS))),4)
-export ADDITIONAL_LEFS += build/dcc_tile/dcc_tile.lef
-export ADDITIONAL_LIBS += build/dcc_tile/dcc_tile_slow.lib
-export SLOW_LIB_FILES += build/dcc_tile/dcc_tile_slow.lib
-export FAST_LIB_FILES += build/dcc_tile/dcc_tile_fast.lib
-else
+# TILE
+# dcc_tile stays a black box whose ports come from its RTL, whether or not the tile's views exist, so
+# that a clean build and a later one give the same netlist. The floorplan reads the tile's abstract.
 export VERILOG_FILES += $(sort $(wildcard rtl/dcc_tile*.sv))
 export SYNTH_BLACKBOXES = dcc_tile
-endif
 
 # SYNTHESIS
 export ADDER_MAP_FILE =
