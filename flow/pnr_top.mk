@@ -6,7 +6,7 @@ TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$
   TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib TILE_VIEW_DIR=$(TILE_VIEW_DIR) POWER_TOML=$(POWER_TOML)
 TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib
 
-.PHONY: floorplan-top place-top groute-top images-top cts-top route-top views-top final-top
+.PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top views-top final-top
 
 # TOP STAGES
 floorplan-top: $(TOP)/pdn.odb
@@ -54,6 +54,13 @@ $(TOP)/floorplan.png: $(PNR)/top/images.tcl FORCE
 	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(PNR)/top/images.tcl \
 	  > $(TOP)/logs/images.log 2>&1 || { tail -n 20 $(TOP)/logs/images.log; exit 1; }
 	@echo "images: $(TOP)/floorplan.png $(TOP)/congestion.png"
+
+# The global router's blocked tracks over the tiles, as a BLOCK master and as the PAD master that the
+# routing stages type it.
+tile-capacity:
+	@test -f $(TOP)/place.odb || { echo "tile-capacity: run place-top first" >&2; exit 1; }
+	$(TOP_ENV) DB=$(TOP)/place.odb $(OPENROAD) -threads $(THREADS) -no_init -exit flow/check/tile_capacity.tcl \
+	  | grep "TILE CAPACITY"
 
 # CLOCK TREE
 cts-top: $(TOP)/cts.odb

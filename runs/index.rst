@@ -117,3 +117,14 @@ period, with placement parasitics unless a record says otherwise.
      - 4,891
      - 76807ae, and 570d43b for the RTL assertion
      - SIGNOFF PASS in func and shift
+   * - `r11 <r11_top_tile_capacity.rst>`_
+     - top
+     - global route (failed)
+     - +21.5 (placed)
+     - not judged
+     - not judged
+     - 82
+     - not run
+     - 67,466 (with tiles)
+     - placement of 5612a61, stage of 4c42500 with 30 rounds
+     - tile typed PAD for the global router; floorplan not accepted
