@@ -80,7 +80,10 @@ First review
      - serious
      - The output stage moved into spine A above columns 1 and 2 with the output pins below it. Results
        of tiles 5 and 7 use the column 0 and 1 channel. The cut table counts M7 ends.
-     - top global route, run r03: not met (overflow 493,526, spine A to spine C at 106%), open
+     - top global route, runs r03 to r11: not met. The overflow fell from 493,526 (r03) to 82 (r11,
+       with the tile typed PAD for the global router, whose BLOCK class withholds five of nine M6
+       tracks over every tile). Every planned cut is under 60%, and the rest is spine A's own load at the
+       column 1/2 boundary. Open
    * - m1
      - Pixel 0 inside the width select forced width 8, so a flat block took two sectors.
      - minor
