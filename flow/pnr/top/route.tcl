@@ -8,6 +8,16 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
+# CLOCK NET RULES
+# While overflow is left, the global router takes the non-default rule off one clock net at a time
+# and starts its rip-up rounds again, once for each of the tree's 14 root and delay nets. Every rule
+# is taken off first, so the router runs its rounds once.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 # The same layers and adjustments as the floorplan's global route stage.
 # Until the floorplan is accepted, ALLOW_CONGESTION=1 lets a first pass route

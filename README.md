@@ -63,7 +63,10 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make final-top     # the top through clock tree, routing and GDS
     make signoff       # every level, then the project's own checks (verify/)
 
-`.ci/run` installs pytest and calls `make ci`. Build results go to `build/`.
+`.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
+`THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
+repeats exactly only at a fixed thread count. While the top's floorplan is not accepted, its routing
+stage needs `ALLOW_CONGESTION=1` to route through the global router's overflow.
 
 ## Layout of the repository
 
