@@ -73,12 +73,14 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # ROUTING
 # ALLOW_CONGESTION=1 routes through global route overflow, for a first pass before the floorplan is
 # accepted.
+# ROUTE_REPAIR=0 skips the timing repair after global route.
 ALLOW_CONGESTION ?= 0
+ROUTE_REPAIR ?= 1
 route-top: $(TOP)/route.odb
 $(TOP)/route.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
-	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_repair=$(ROUTE_REPAIR)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_REPAIR=$(ROUTE_REPAIR) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
 
 # FINAL DATABASE
 final-top: $(TOP)/final.odb $(TOP)/final.gds

@@ -40,13 +40,17 @@ report_tile_balance
 report_corners
 
 # TIMING REPAIR
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_route.rpt
-estimate_parasitics -global_routing
-report_corners
+# ROUTE_REPAIR=0 leaves the repair to a pass on the routed database. With 1,561 overflow after the
+# tree, repair_design under incremental global routing printed no second row in 15 minutes.
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_route.rpt
+  estimate_parasitics -global_routing
+  report_corners
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 check_placement -verbose
 
