@@ -10,9 +10,11 @@ passes blocks through raw while compression is off and holds a register ring nod
 ![Placed top level on the L outline, run r07](runs/img/r07_top_floorplan.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
-(run r10). The top is not. It is placed with met timing and has its clock tree, but its global route
-still overflows (6,365 in run r08), so it has no detailed route, GDS or sign-off run yet. The open items stand
-in `signoff/pending`.
+(run r10), and `make signoff` rebuilt it byte for byte from a clean checkout and passed it again
+(run r12). The top is not. It is placed with met timing and has its clock tree. Its global route
+overflows by 82 (run r11), and its first detailed routing pass had 43,393 violations after the
+first iteration and was stopped (run r12), so it has no route database, GDS or sign-off run yet.
+The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,12 +27,12 @@ in `signoff/pending`.
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
 | Top-logic utilization | 56% | spine A 51.7%, spine C band 58.4%, control strip 55.8% | r07 |
-| Top global route | no overflow | not met: 6,365 overflow, every planned cut under 75% | r08 |
+| Top global route | no overflow | not met: 82 overflow with the tile typed PAD for the global router, every planned cut under 60% | r11 |
 | SLVT share | at most 25% of cells | 0.2% of the tile, 0.3% with the placed top | own SLVT count |
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top not run | r10 |
 | Clamps | every tile-to-top net clamped | passes on the top after its clock tree (4,144 clamps) | own clamp check, r07 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the placed top (instance names mended, see verify/README.rst) with the routed tile | own power-off simulation |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: lock, design, bench, coverage and mutants pass, no full run | r10, CI |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout; top: lock, design, bench, coverage and mutants pass, no full run | r10, r12, CI |
 
 ## Status
 
@@ -41,9 +43,11 @@ the tile from placement through its clock tree, routing, an ECO, GDS, hand-off v
 sign-off run.
 
 Open: the top's global route, and with it the top's detailed route, GDS, views and its full sign-off
-run in func, bypass and shift. The flat timing across both levels, the clock levels measure and the
-IR maps of the top are written and seen to fail on bad inputs, but need the top's final netlist,
-parasitics and drop results. `make signoff` has not been run from a clean checkout.
+run in func, bypass and shift. After the global route, the top misses setup by 487 ps at SS on the
+odd group bus into the output stage's bypass gates (run r12). The flat timing across both levels, the
+clock levels measure and the IR maps of the top are written and seen to fail on bad inputs, but need
+the top's final netlist, parasitics and drop results. `make signoff` from a clean checkout has
+rebuilt and signed off the tile, and stopped in the top's detailed route (run r12).
 
 ## Tools
 
