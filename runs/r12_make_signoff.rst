@@ -57,8 +57,9 @@ clk, as in r08, with 75% utilization of the core with the tiles. It also inserte
 buffers for nothing. In the flow, ``scan_en`` is free and its input delay counts from clk, while
 the ring node's flops are on ring_clk. The two clocks have no common period, so the hold check of
 ``scan_en`` into those flops read -3.69 ns, which no buffer could mend. Sign-off holds ``scan_en``
-by case analysis in every mode, so the path does not exist there. The buffers are still in the
-layout.
+by case analysis in every mode, so the path does not exist there. The buffers are still in this
+run's layout. The flow's constraints drop that hold check since 86aa87b, which leaves ring_clk's
+worst hold at +23 ps on this placement.
 
 The routing stage's global route, after the tree and without the clock rules, ended with an
 overflow of 1,561 (259 on the placement alone, r11). Setup slack at SS fell from +9.0 ps to
@@ -93,3 +94,9 @@ resistance) that path met timing, but on the global route's layers it is 490 ps 
 stage's other bypass inputs and the odd bus into tiles 1, 3 and 5 (``blk_data``, -349 ps) follow.
 Hold at FF misses by up to 22 ps at ``u_input.in_reg`` from the block inputs, and ring_clk's hold
 reads -3.68 ns at the ring node's scan enables, as at the tree stage.
+
+On that global route's database, in a scratch session without incremental global routing,
+``repair_design`` took 33 s (694 buffers on 391 nets with slew misses) and left -276.0 ps, and
+``repair_timing -setup`` took 163 s and left -17.4 ps with four endpoints and 50 ps of TNS, for
+158 um2 more area. The routing stage now repairs that way and routes globally again after the
+repair.
