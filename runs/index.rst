@@ -130,12 +130,12 @@ period, with placement parasitics unless a record says otherwise.
      - tile typed PAD for the global router; floorplan not accepted
    * - `r12 <r12_make_signoff.rst>`_
      - both
-     - tile: GDS and SIGNOFF PASS; top: detailed route iteration 0
+     - tile: GDS and SIGNOFF PASS; top: detailed route, stopped in iteration 2
      - tile +8.8 (extracted); top -486.7 (global route)
      - top -233,279
      - tile +1.6 (FF); top -22.4 (FF, global route)
      - 1,561 (top, after its tree)
-     - tile 0; top 43,393 after iteration 0
+     - tile 0; top 38,168 after iteration 1
      - 67,466 (top with tiles)
      - clean clone of 5612a61, taken to 4df047a
      - tile rebuilt byte for byte from a clean checkout; top run stopped in detailed route

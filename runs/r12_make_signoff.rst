@@ -68,7 +68,8 @@ overflow of 1,561 (259 on the placement alone, r11). Setup slack at SS fell from
 
 The detailed route started at 07:36 with 18,823 fill cells placed. Pin access took 6 minutes.
 Iteration 0 left 43,393 violations after 21 minutes (2.6 hours of CPU on 8 threads, 19 GB peak),
-where the tile's left 17,398. The run was stopped in a later iteration, so the top has no route
+where the tile's left 17,398, and iteration 1 left 38,168 after another 31 minutes. At that rate the
+route would not end within a session, so it was stopped in iteration 2. The top has no route
 database, GDS or sign-off run from this pass, and the make signoff record is not complete.
 
 Paths after the global route

@@ -12,8 +12,8 @@ passes blocks through raw while compression is off and holds a register ring nod
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and `make signoff` rebuilt it byte for byte from a clean checkout and passed it again
 (run r12). The top is not. It is placed with met timing and has its clock tree. Its global route
-overflows by 82 (run r11), and its first detailed routing pass had 43,393 violations after the
-first iteration and was stopped (run r12), so it has no route database, GDS or sign-off run yet.
+overflows by 82 (run r11), and its first detailed routing pass still had 38,168 violations after
+two iterations and was stopped (run r12), so it has no route database, GDS or sign-off run yet.
 The open items stand in `signoff/pending`.
 
 ## Targets and results
