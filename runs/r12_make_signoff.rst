@@ -99,5 +99,7 @@ reads -3.68 ns at the ring node's scan enables, as at the tree stage.
 On that global route's database, in a scratch session without incremental global routing,
 ``repair_design`` took 33 s (694 buffers on 391 nets with slew misses) and left -276.0 ps, and
 ``repair_timing -setup`` took 163 s and left -17.4 ps with four endpoints and 50 ps of TNS, for
-158 um2 more area. The routing stage now repairs that way and routes globally again after the
-repair.
+158 um2 more area. The same repair run in the routing stage's own session, right after its global
+route and without incremental routing, was still in ``repair_design`` after 9 minutes. Repair
+therefore needs a stage of its own that reads the saved global route, and the route stage then
+routes globally again. That stage is not written yet.
