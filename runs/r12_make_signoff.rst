@@ -47,7 +47,7 @@ The tile
 The tile rebuilt from synthesis is the tile of r10: its ``final.def``, ``final.v``, abstract and
 slow and fast Liberty views are byte for byte the same (the GDS differs in its time stamp only).
 Its ``signoff run --record signoff/dcc_tile.toml`` ended in SIGNOFF PASS (26 passed) in the clean
-tree.
+tree, and the figures it wrote to runs/signoff.csv are those of r10, unchanged.
 
 The top
 -------
