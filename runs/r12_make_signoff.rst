@@ -53,13 +53,17 @@ The top
 -------
 
 The clock tree stage ended at +9.0 ps of setup slack at SS and +17.3 ps of hold slack at FF on
-clk, as in r08, with 75% utilization of the core with the tiles. It also inserted 2,591 hold
-buffers for nothing. In the flow, ``scan_en`` is free and its input delay counts from clk, while
-the ring node's flops are on ring_clk. The two clocks have no common period, so the hold check of
-``scan_en`` into those flops read -3.69 ns, which no buffer could mend. Sign-off holds ``scan_en``
-by case analysis in every mode, so the path does not exist there. The buffers are still in this
-run's layout. The flow's constraints drop that hold check since 86aa87b, which leaves ring_clk's
-worst hold at +23 ps on this placement.
+clk, as in r08, with 75% utilization of the core with the tiles. It inserted 2,591 hold buffers.
+In the flow, ``scan_en`` is free and its input delay counts from clk, while the ring node's flops
+are on ring_clk. The two clocks have no common period, so the hold check of ``scan_en`` into those
+flops read -3.69 ns, which no buffer could mend. Sign-off holds ``scan_en`` by case analysis in
+every mode, so the path does not exist there. The flow's constraints drop that hold check since
+86aa87b, which leaves ring_clk's worst hold at +23 ps on this placement.
+
+Correction: this record first said that the 2,591 buffers mended nothing. They mend the block
+inputs' hold at ``IN_REG``, as in r07: the hold repair's TNS fell by the 5.7 ns of those inputs,
+and only the -3.69 ns check stayed. The tree stage rebuilt at 86aa87b (run r13) finds 1,493 hold
+misses at ``u_input`` (-29.0 ps worst, -5,731 ps TNS) and inserts the same 2,591 buffers.
 
 The routing stage's global route, after the tree and without the clock rules, ended with an
 overflow of 1,561 (259 on the placement alone, r11). Setup slack at SS fell from +9.0 ps to
