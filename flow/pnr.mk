@@ -125,11 +125,11 @@ $(TILE)/route.odb: $(TILE)/route.hash
 
 # ECO
 # Slew and timing misses that extraction shows are mended on the routed database.
-$(TILE)/eco.hash: $(TILE)/route.odb $(TILE_CONSTRAINTS) $(PNR)/tile/eco.tcl $(PNR)/tile/eco_apply.tcl FORCE
+$(TILE)/eco.hash: $(TILE)/route.odb $(TILE_CONSTRAINTS) $(PNR)/tile/eco.tcl $(PNR)/vt_swap.tcl $(PNR)/eco_apply.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TILE)/eco.odb: $(TILE)/eco.hash
 	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/eco.tcl,$(TILE)/logs/eco.log)
-	$(call openroad_stage,$(TILE_ENV),$(PNR)/tile/eco_apply.tcl,$(TILE)/logs/eco_apply.log)
+	$(call openroad_stage,$(TILE_ENV),$(PNR)/eco_apply.tcl,$(TILE)/logs/eco_apply.log)
 
 # FINAL DATABASE
 $(TILE)/final.hash: $(TILE)/eco.odb $(PNR)/tile/finish.tcl FORCE

@@ -6,7 +6,7 @@ TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$
   TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib TILE_VIEW_DIR=$(TILE_VIEW_DIR) POWER_TOML=$(POWER_TOML)
 TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib
 
-.PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top views-top final-top
+.PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top eco-top views-top final-top
 
 # TOP STAGES
 floorplan-top: $(TOP)/pdn.odb
@@ -71,20 +71,41 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # ROUTING
-# ALLOW_CONGESTION=1 routes through global route overflow, for a first pass before the floorplan is
-# accepted.
-# ROUTE_REPAIR=0 skips the timing repair after global route.
+# The global route after the tree gives the repair its parasitics. The repair runs in a session of its
+# own that reads that database, and the routing stage routes globally again before the detailed route.
+# ALLOW_CONGESTION=1 lets the routing stage route through global route overflow, for a first pass
+# before the floorplan is accepted.
 ALLOW_CONGESTION ?= 0
-ROUTE_REPAIR ?= 1
 route-top: $(TOP)/route.odb
-$(TOP)/route.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
-	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_repair=$(ROUTE_REPAIR)" $(filter-out FORCE,$^)
+$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/route_global.odb: $(TOP)/route_global.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_global.tcl,$(TOP)/logs/route_global.log)
+
+$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(PNR)/top/corners.tcl $(PNR)/top/route_repair.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/route_repair.odb: $(TOP)/route_repair.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)
+
+$(TOP)/route.hash: $(TOP)/route_repair.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_REPAIR=$(ROUTE_REPAIR) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+
+# ECO
+# Slew and setup misses that extraction shows are mended on the routed database by threshold voltage
+# swaps, which move no wire.
+eco-top: $(TOP)/eco.odb
+$(TOP)/eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
+  $(PNR)/eco_apply.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/eco.tcl,$(TOP)/logs/eco.log)
+	$(call openroad_stage,$(TOP_ENV),$(PNR)/eco_apply.tcl,$(TOP)/logs/eco_apply.log)
 
 # FINAL DATABASE
 final-top: $(TOP)/final.odb $(TOP)/final.gds
-$(TOP)/final.hash: $(TOP)/route.odb $(PNR)/top/corners.tcl $(PNR)/top/finish.tcl FORCE
+$(TOP)/final.hash: $(TOP)/eco.odb $(PNR)/top/corners.tcl $(PNR)/top/finish.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/finish.tcl,$(TOP)/logs/finish.log)

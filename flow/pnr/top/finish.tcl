@@ -1,7 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../checks.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

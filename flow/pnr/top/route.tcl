@@ -1,25 +1,17 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../checks.tcl
 
-read_db $build_dir/cts.odb
+read_db $build_dir/route_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
-# CLOCK NET RULES
-# While overflow is left, the global router takes the non-default rule off one clock net at a time
-# and starts its rip-up rounds again, once for each of the tree's 14 root and delay nets. Every rule
-# is taken off first, so the router runs its rounds once.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 # GLOBAL ROUTE
-# The same layers and adjustments as the floorplan's global route stage.
+# The repair stage moved and added cells, so the nets are routed globally again, with the same layers
+# and adjustments as the floorplan's global route stage. The clock nets' non-default rules were taken
+# off before the first global route after the tree.
 # Until the floorplan is accepted, ALLOW_CONGESTION=1 lets a first pass route
 # through the overflow, so that every later check can run on its result.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -27,7 +19,7 @@ foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
   set_global_routing_layer_adjustment $layer $value
 }
 # The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
-# stage, and is a BLOCK again for repair and detailed routing. On the floorplan's placement, ten rip-up
+# stage, and is a BLOCK again for detailed routing. On the floorplan's placement, ten rip-up
 # rounds took 15 minutes and left an overflow of 259 to the detailed router, where thirty took 95
 # minutes to leave 82.
 set tile_master [[ord::get_db] findMaster dcc_tile]
@@ -39,19 +31,8 @@ estimate_parasitics -global_routing
 report_tile_balance
 report_corners
 
-# TIMING REPAIR
-# ROUTE_REPAIR=0 leaves the repair to a pass on the routed database. With 1,561 overflow after the
-# tree, repair_design under incremental global routing printed no second row in 15 minutes.
-if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/congestion_route.rpt
-  estimate_parasitics -global_routing
-  report_corners
-}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 check_placement -verbose
 
 # ANTENNAS
@@ -78,7 +59,7 @@ check_supplies 1
 # DETAILED ROUTE
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -droute_end_iter 40 \
   -verbose 1
 if {[check_antennas]} {

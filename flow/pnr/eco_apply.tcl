@@ -1,11 +1,13 @@
-source [file dirname [info script]]/../platform.tcl
-source [file dirname [info script]]/../checks.tcl
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # THRESHOLD VOLTAGE SWAPS
+# The swaps that the ECO stage wrote, applied to the routed database. The cells keep their place and
+# footprint, so the route stays as it is.
 set swaps [open $build_dir/eco_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
@@ -26,6 +28,6 @@ puts "ECO: $count drivers swapped"
 global_connect
 check_supplies 1
 if {![design_is_routed]} {
-  error "the tile has unrouted nets after the ECO"
+  error "unrouted nets after the ECO"
 }
 write_db $build_dir/eco.odb

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../checks.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# CLOCK NET RULES
+# While overflow is left, the global router takes the non-default rule off one clock net at a time
+# and starts its rip-up rounds again, once for each of the tree's 14 root and delay nets. Every rule
+# is taken off first, so the router runs its rounds once.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# GLOBAL ROUTE AFTER THE TREE
+# The same layers and adjustments as the floorplan's global route stage. This route only gives the
+# repair stage its parasitics: the repair runs in a session of its own, which reads this database,
+# because repair_design in the session that holds the global router's grid printed no second row in
+# 15 minutes, where a new session took 33 s. The routing stage routes globally again after repair.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
+  set_global_routing_layer_adjustment $layer $value
+}
+# The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
+# stage, and is a BLOCK again before anything else reads it.
+set tile_master [[ord::get_db] findMaster dcc_tile]
+$tile_master setType PAD
+global_route -verbose -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $build_dir/congestion_route_global.rpt
+$tile_master setType BLOCK
+write_db $build_dir/route_global.odb
+
+estimate_parasitics -global_routing
+report_tile_balance
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end

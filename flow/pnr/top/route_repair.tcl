@@ -1,0 +1,34 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../checks.tcl
+
+# TIMING REPAIR ON THE GLOBAL ROUTE
+# This session reads the global route after the tree and takes its parasitics from the saved route
+# guides. Slew and capacitance are repaired first, then setup and hold at both corners with the
+# margins of the tree stage. Hold keeps 20 ps, since flat timing across both levels reads hold
+# inside and at the tile a few ps worse than the views.
+read_db $build_dir/route_global.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -global_routing
+report_corners
+
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies 1
+
+estimate_parasitics -global_routing
+report_tile_balance
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_design_area
+
+write_db $build_dir/route_repair.odb

@@ -64,7 +64,9 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make groute-top    # the top through global route on the tile's views
     make final-tile    # the tile through clock tree, routing, ECO and GDS
     make views-tile    # the routed tile's abstract and timing views, one corner a session
-    make final-top     # the top through clock tree, routing and GDS
+    make route-top     # the top through clock tree, global route, repair on the global
+                       # route (a session of its own) and detailed route
+    make final-top     # the top through routing and GDS
     make signoff       # every level, then the project's own checks (verify/)
 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
