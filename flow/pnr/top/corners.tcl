@@ -20,6 +20,14 @@ foreach {scene corner} {slow SS fast FF} {
 }
 
 set ::sdc_scan_free 1
+
+# The port budgets count from the register whose clock arrival lies nearest the mean, chosen when the
+# constraints are read. Read before any parasitics, the choice on r13's global route left hold at FF
+# 4.6 ps worse than a choice made with them (-22.4 against -17.8 ps, TNS -1,272 against -840 ps), so
+# each stage reads the constraints again once its parasitics are in.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # The tile's insertion delay is the mean of the rising and falling clock-tree

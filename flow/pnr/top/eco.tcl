@@ -13,6 +13,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
+read_constraints_again
 report_tile_balance
 report_corners
 

@@ -32,6 +32,7 @@ write_spef $build_dir/final.spef
 # leaves the fast corner on the slow one's annotation.
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+read_constraints_again
 report_tile_balance
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end

@@ -28,6 +28,7 @@ global_route -verbose -congestion_iterations 10 -congestion_report_file $build_d
   {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 $tile_master setType BLOCK
 estimate_parasitics -global_routing
+read_constraints_again
 report_tile_balance
 report_corners
 

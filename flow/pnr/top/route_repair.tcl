@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -global_routing
+read_constraints_again
 report_corners
 
 repair_design
