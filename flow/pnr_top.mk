@@ -13,6 +13,13 @@ floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
 groute-top: $(TOP)/groute.odb
 images-top: $(TOP)/floorplan.png
+# The routing and marker pictures of a later stage: make images-top-routed IMAGE_STAGE=final
+.PHONY: images-top-routed
+images-top-routed:
+	@test -f $(TOP)/$(IMAGE_STAGE).odb || { echo "images-top-routed: $(TOP)/$(IMAGE_STAGE).odb is missing" >&2; exit 1; }
+	@$(TOP_ENV) IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(PNR)/top/images.tcl \
+	  > $(TOP)/logs/images_$(IMAGE_STAGE).log 2>&1 || { tail -n 20 $(TOP)/logs/images_$(IMAGE_STAGE).log; exit 1; }
+	@echo "images: $(TOP)/$(IMAGE_STAGE)_routing.png"
 
 $(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_CONSTRAINTS) $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib \
   $(PNR)/platform.tcl $(PNR)/top/floorplan.tcl flow/scan/swap_flops.tcl FORCE

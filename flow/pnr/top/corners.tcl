@@ -30,6 +30,18 @@ proc read_constraints_again {} {
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# HOLD REPAIR WITH DELAY CELLS
+# The platform bars every *xp* cell, the delay cells among them. Setup is repaired first with them
+# barred, then hold with the RVT delay cells free: on the tree stage of r13 that took 1,491 hold
+# buffers (1,490 of them HB4xp67) where plain buffers took 2,773, most of them beside IN_REG in
+# spine A, the densest region. The delay cells are barred again afterwards.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning -verbose
+  set_dont_use $delay_cells
+}
+
 # The tile's insertion delay is the mean of the rising and falling clock-tree
 # paths of its Liberty view, as the tree builder reads it.
 proc tile_insertion_delay {scene} {

@@ -67,7 +67,8 @@ puts "BLOCK INPUTS: $block_input_nets port nets held"
 # Hold is repaired with 20 ps to spare, because flat timing across both
 # levels reads hold inside and at the tile a few ps worse than the views.
 repair_design
-repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_hold 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,9 +1,33 @@
-read_db $::env(BUILD_DIR)/groute.odb
+# IMAGE_STAGE names the database: groute (the default) gives the floorplan, grid and congestion
+# pictures, and any later stage (route, final) its routing and the detailed router's markers.
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "groute"}]
+read_db $::env(BUILD_DIR)/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set area [list 0 0 $width $height]
+
+if {$stage ne "groute"} {
+  # ROUTING
+  # Signal wires on M2 to M7 over the tiles and top-logic cells, without the power grid.
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  save_image -area $area -width 2000 $::env(BUILD_DIR)/${stage}_routing.png
+  set category [$block findMarkerCategory "DRC"]
+  if {$category ne "NULL"} {
+    gui::select_marker_category $category
+    save_image -area $area -width 2000 $::env(BUILD_DIR)/${stage}_drc.png
+  }
+  exit
+}
 
 # FLOORPLAN
 # Tiles, top-logic rows and cells, pins and the notch, with the bump

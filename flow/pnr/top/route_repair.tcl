@@ -18,7 +18,8 @@ read_constraints_again
 report_corners
 
 repair_design
-repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_hold 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
