@@ -82,7 +82,10 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # own that reads that database, and the routing stage routes globally again before the detailed route.
 # ALLOW_CONGESTION=1 lets the routing stage route through global route overflow, for a first pass
 # before the floorplan is accepted.
+# ROUTE_ITERATIONS bounds the detailed router's iterations, for a first pass whose violations are then
+# listed.
 ALLOW_CONGESTION ?= 0
+ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb
 $(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -95,9 +98,9 @@ $(TOP)/route_repair.odb: $(TOP)/route_repair.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)
 
 $(TOP)/route.hash: $(TOP)/route_repair.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
-	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
 
 # ECO
 # Slew and setup misses that extraction shows are mended on the routed database by threshold voltage

@@ -58,10 +58,12 @@ global_connect
 check_supplies 1
 
 # DETAILED ROUTE
+# ROUTE_ITERATIONS bounds the iterations (40 by default). The violations left are in route_drc.rpt,
+# and each iteration's in route_drc.rpt-N.rpt.
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter 40 \
+  -droute_end_iter [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 40}] \
   -verbose 1
 if {[check_antennas]} {
   error "antenna violations after detailed route"
