@@ -1,5 +1,7 @@
 include = ["signoff/dcc_top.limits.toml", "signoff/dcc_top.power.toml"]
 design = "designs/dcc_top.json"
+# The top's GDS holds eight routed tiles, so its decks and extraction take several times the tile's.
+patience = 4
 
 [files]
 synth = "build/dcc_top/synth.v"
