@@ -139,3 +139,15 @@ period, with placement parasitics unless a record says otherwise.
      - 67,466 (top with tiles)
      - clean clone of 5612a61, taken to 4df047a
      - tile rebuilt byte for byte from a clean checkout; top run stopped in detailed route
+   * - `r13 <r13_top_hold_repair.rst>`_
+     - top
+     - routing stage's global route (three passes)
+     - -238.9 (global route, pass 3)
+     - -21,373
+     - -3.6 (FF, global route)
+     - 403 (after the tree and repair)
+     - not run
+     - 67,527 (with tiles)
+     - c64392c to a5a8684
+     - repair stage on the saved global route; hold buffers out of the spine C band; delay cells
+       for hold
