@@ -72,3 +72,109 @@ proc write_swaps {swaps file} {
   }
   close $out
 }
+
+# Each round moves every cell on the data paths of the worst failing setup endpoints to the next faster
+# flavour, then times again. Registers, clock gates and the tiles keep their cells, and so does a cell
+# whose output has less than hold_guard ps of hold slack, since a faster cell shortens the hold paths
+# through it too: without the guard, a trial on the repaired top's estimate took setup from -63.3 to
+# +3.4 ps and hold from +0.4 to -16.6 ps. Returns the swaps.
+proc swap_setup_paths {rounds endpoints hold_guard} {
+  set swaps {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 -slack_max 0]
+    puts "ECO: setup round $round, [llength $ends] failing endpoints examined"
+    if {![llength $ends]} {
+      break
+    }
+    # The paths' pins are taken by name first, since a timing query while the path ends are held
+    # makes them stale (a crash in the trial).
+    set names {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        # The data path ends at the launching register's or tile's clock pin.
+        if {[string match -nocase */clk $name]} {
+          break
+        }
+        lappend names $name
+      }
+    }
+    set cells [dict create]
+    foreach name [lsort -unique $names] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || [sta::sta_to_db_inst $cell] eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF|ICG|dcc_tile)} [get_property $cell ref_name]]} {
+        continue
+      }
+      if {[get_property $pin slack_min] < $hold_guard} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $cell
+    }
+    set swapped 0
+    dict for {name cell} $cells {
+      set master [get_property $cell ref_name]
+      set faster [faster_master $master]
+      if {$faster eq ""} {
+        continue
+      }
+      if {![dict exists $::vt_swap_original $name]} {
+        dict set ::vt_swap_original $name $master
+      }
+      replace_cell $cell $faster
+      lappend swaps [list [[sta::sta_to_db_inst $cell] getName] $faster]
+      incr swapped
+    }
+    puts "ECO: setup round $round, $swapped cells swapped"
+    if {!$swapped} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Cells that swap_setup_paths moved, with their masters before the first move.
+set ::vt_swap_original [dict create]
+
+# Cells that swap_setup_paths moved and that lie on a failing hold path go back to their first master.
+# Returns the reverting swaps.
+proc revert_hold_paths {endpoints} {
+  set swaps {}
+  set ends [find_timing_paths -path_delay min -group_path_count $endpoints -endpoint_path_count 1 -slack_max 0]
+  set names {}
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string match -nocase */clk $name]} {
+        break
+      }
+      lappend names $name
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set cell_name [get_full_name $cell]
+    if {![dict exists $::vt_swap_original $cell_name]} {
+      continue
+    }
+    set master [dict get $::vt_swap_original $cell_name]
+    replace_cell $cell $master
+    lappend swaps [list [[sta::sta_to_db_inst $cell] getName] $master]
+    dict unset ::vt_swap_original $cell_name
+  }
+  puts "ECO: [llength $ends] failing hold endpoints, [llength $swaps] cells on them back to their first master"
+  return $swaps
+}

@@ -19,31 +19,15 @@ report_corners
 
 # THRESHOLD VOLTAGE SWAPS
 # The routed top is mended without moving a wire. Drivers of pins over the slew limit move to the
-# next faster threshold voltage (vt_swap.tcl), then repair_timing may only swap threshold voltages on
-# setup paths at SS, which keeps every footprint. The swaps are applied to the routed database in a
-# session of its own (eco_apply.tcl).
+# next faster threshold voltage, then the cells on the worst failing setup paths at SS do, in rounds,
+# unless they have less than 25 ps of hold slack, and swapped cells on any hold path that then fails
+# go back (vt_swap.tcl). repair_timing cannot serve here: on extracted or estimated parasitics its threshold
+# voltage move stopped with EST-0104. The swaps are applied to the routed database in a session of
+# its own (eco_apply.tcl).
 source [file dirname [info script]]/../vt_swap.tcl
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-swap_slew_drivers 2
-repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -match_cell_footprint -verbose
-set swaps {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "ECO: repair added $name, which would need routing"
-  }
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $before $name]} {
-    lappend swaps [list $name $master]
-  }
-}
-if {[llength [[ord::get_db_block] getInsts]] != [dict size $before]} {
-  error "ECO: repair removed cells, which would need routing"
-}
+set swaps [swap_slew_drivers 2]
+lappend swaps {*}[swap_setup_paths 4 500 25]
+lappend swaps {*}[revert_hold_paths 500]
 puts "ECO: [llength $swaps] cells on a faster threshold voltage"
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
