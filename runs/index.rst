@@ -151,3 +151,14 @@ period, with placement parasitics unless a record says otherwise.
      - c64392c to a5a8684
      - repair stage on the saved global route; hold buffers out of the spine C band; delay cells
        for hold
+   * - `r15 <r15_top_output_pins_probe.rst>`_
+     - top
+     - global route (probe, scratch build)
+     - +10.7 (placed)
+     - 0
+     - not judged
+     - 252 (ten rounds)
+     - not run
+     - not measured
+     - 3db9747 with output pins under columns 0 and 1
+     - column 1's overflow gone, column 2's west end left; not taken into the flow
