@@ -82,8 +82,8 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # own that reads that database, and the routing stage routes globally again before the detailed route.
 # ALLOW_CONGESTION=1 lets the routing stage route through global route overflow, for a first pass
 # before the floorplan is accepted.
-# ROUTE_ITERATIONS bounds the detailed router's iterations, for a first pass whose violations are then
-# listed.
+# ROUTE_ITERATIONS is the detailed router's last iteration (1 runs iterations 0 and 1), for a first
+# pass whose violations are then listed.
 ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb

@@ -66,13 +66,17 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make views-tile    # the routed tile's abstract and timing views, one corner a session
     make route-top     # the top through clock tree, global route, repair on the global
                        # route (a session of its own) and detailed route
-    make final-top     # the top through routing and GDS
+    make eco-top       # threshold voltage swaps on the routed top for slew and setup
+    make final-top     # the top through its ECO and GDS
+    make images-top-routed IMAGE_STAGE=final   # the routed top's picture and router markers
     make signoff       # every level, then the project's own checks (verify/)
 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
 repeats exactly only at a fixed thread count. While the top's floorplan is not accepted, its routing
-stage needs `ALLOW_CONGESTION=1` to route through the global router's overflow.
+stage needs `ALLOW_CONGESTION=1` to route through the global router's overflow, and
+`ROUTE_ITERATIONS` (40 by default) is the detailed router's last iteration; the recorded top was
+built with `ROUTE_ITERATIONS=1`, which ran iterations 0 and 1 (run r14).
 
 ## Layout of the repository
 
