@@ -39,11 +39,20 @@ proc swap_slew_drivers {rounds} {
     }
     set drivers [dict create]
     foreach name $violators {
+      # A violator is a cell pin or a port, whose net has the port's name. An input port's net has no
+      # driver cell to swap.
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        error "ECO: cannot find pin $name"
+      if {$pin ne ""} {
+        set net [get_nets -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        set net ""
       }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      if {$net eq ""} {
+        error "ECO: cannot find the net of $name"
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
         dict set drivers [get_full_name $cell] $cell
       }
