@@ -53,12 +53,6 @@ model = [
 
 # CROSSINGS
 [[crossing]]
-scheme = "static"
-from = ["pwr_cmp_good"]
-modes = ["shift"]
-reason = "in scan shift the power-good level selects the clamps directly and is held while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["pwr_cmp_good"]
 reason = "regulator power-good level, sampled by a two-flop synchronizer into clk"
@@ -77,9 +71,9 @@ reason = "MODE request level from ring_clk, through its own two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.clamp", "u_control.power_loss", "u_control.sequence_active", "u_control.power_good"]
+from = ["u_control.clamp", "u_control.power_loss", "u_control.sequence_active", "u_control.u_sync_power.data_out"]
 to = ["u_ring.u_sync_*"]
-reason = "STATUS levels from clk, each through its own two-flop synchronizer into ring_clk"
+reason = "STATUS levels from clk, each through its own two-flop synchronizer into ring_clk; the power-good level is the output register of its clk synchronizer"
 
 # POWER
 [power]
