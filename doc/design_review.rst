@@ -83,7 +83,10 @@ First review
      - top global route, runs r03 to r11: not met. The overflow fell from 493,526 (r03) to 82 (r11,
        with the tile typed PAD for the global router, whose BLOCK class withholds five of nine M6
        tracks over every tile). Every planned cut is under 60%, and the rest is spine A's own load at the
-       column 1/2 boundary. Open
+       column 1/2 boundary. The first detailed route (r14) left 39,105 violations in spine A above
+       columns 1 and 2, where the output stage, the input stage and the hold cells reach 0.73 to 0.86
+       cell density; output pins under columns 0 and 1 move the global route's overflow to the foot
+       of the column 1/2 channel (r15). Open
    * - m1
      - Pixel 0 inside the width select forced width 8, so a flat block took two sectors.
      - minor

@@ -151,6 +151,17 @@ period, with placement parasitics unless a record says otherwise.
      - c64392c to a5a8684
      - repair stage on the saved global route; hold buffers out of the spine C band; delay cells
        for hold
+   * - `r14 <r14_top_first_route.rst>`_
+     - both
+     - tile: GDS and SIGNOFF PASS; top: GDS and SIGNOFF FAIL (detailed route stopped after iteration 1)
+     - tile +8.8; top -214.6 (extracted)
+     - top -52,972
+     - tile +1.6 (FF); top -24.8 (FF)
+     - 403 (top, after its tree and repair)
+     - tile 0; top 39,105 router violations, 9,469 shorts in signoff
+     - 67,527 (top with tiles)
+     - clean clone of 4436d55, taken to 065a583
+     - the top's first GDS and full sign-off run; spine A above columns 1 and 2 does not route
    * - `r15 <r15_top_output_pins_probe.rst>`_
      - top
      - global route (probe, scratch build)

@@ -10,11 +10,12 @@ passes blocks through raw while compression is off and holds a register ring nod
 ![Placed top level on the L outline, run r07](runs/img/r07_top_floorplan.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
-(run r10), and `make signoff` rebuilt it byte for byte from a clean checkout and passed it again
-(run r12). The top is not. It is placed with met timing and has its clock tree. Its global route
-overflows by 82 (run r11), and its first detailed routing pass still had 38,168 violations after
-two iterations and was stopped (run r12), so it has no route database, GDS or sign-off run yet.
-The open items stand in `signoff/pending`.
+(run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12 and
+r14). The top is not. It now has a first routed layout, GDS and a full `signoff` run (run r14), but
+its detailed route was stopped after two iterations with 39,105 violations, almost all in spine A
+above columns 1 and 2, where the cell density after the clock tree reaches 0.73 to 0.86. Its
+floorplan is not accepted yet (global route overflow 82, run r11). The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -22,17 +23,17 @@ The open items stand in `signoff/pending`.
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top +21.5 ps placed, +9.0 ps after its clock tree | r10, r07 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -214.6 ps setup (SS) and -24.8 ps hold (FF) on its first, unfinished route | r10, r14 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
 | Top-logic utilization | 56% | spine A 51.7%, spine C band 58.4%, control strip 55.8% | r07 |
 | Top global route | no overflow | not met: 82 overflow with the tile typed PAD for the global router, every planned cut under 60% | r11 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 0.3% with the placed top | own SLVT count |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top not run | r10 |
-| Clamps | every tile-to-top net clamped | passes on the top after its clock tree (4,144 clamps) | own clamp check, r07 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the placed top (instance names mended, see verify/README.rst) with the routed tile | own power-off simulation |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout; top: lock, design, bench, coverage and mutants pass, no full run | r10, r12, CI |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 17.7% of the routed top's own cells, 1.8% of both levels | own SLVT count, r14 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top not judged, since the unfinished route shorts the supplies (759 shorts) | r10, r14 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r14 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r14 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout; top: SIGNOFF FAIL on its first route, see r14 | r10, r14 |
 
 ## Status
 
@@ -42,12 +43,14 @@ coverage and mutants, the constraints of every mode, the power intent, synthesis
 the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
 sign-off run.
 
-Open: the top's global route, and with it the top's detailed route, GDS, views and its full sign-off
-run in func, bypass and shift. After the global route, the top misses setup by 487 ps at SS on the
-odd group bus into the output stage's bypass gates (run r12). The flat timing across both levels, the
-clock levels measure and the IR maps of the top are written and seen to fail on bad inputs, but need
-the top's final netlist, parasitics and drop results. `make signoff` from a clean checkout has
-rebuilt and signed off the tile, and stopped in the top's detailed route (run r12).
+Open: the top's floorplan and with it a clean top. Its first routed layout (run r14) has GDS and a
+full sign-off run in func, bypass and shift, which fails nine checks: routing, drc, lvs and ir on
+the unfinished route's shorts, setup (-214.6 ps at SS) and hold (-24.8 ps at FF), slew, clock
+arrival at the port registers, crossings (mended since in the configuration) and gate-level
+simulation, where the tile model's store assertions fire before reset. The project's own checks
+(clamps, UPF, power-off, reset, scan shift, SLVT share, utilization) pass on the top's final files.
+`make signoff` from a clean checkout rebuilt and signed off the tile and built the top to GDS (run
+r14).
 
 ## Tools
 
