@@ -51,7 +51,8 @@ if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
   # Shift timing: the ring chain's flops get the same 10 ns, two ring cycles.
   set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks ring_clk]
   # Shift timing: scan_en's delay counts from clk, which shares no period with ring_clk in func, so
-  # its hold check into the ring node read -3.7 ns and drew thousands of hold buffers that mended
-  # nothing. Every mode holds scan_en by case analysis, so no such hold path exists in sign-off.
+  # its hold check into the ring node read -3.7 ns, which no buffer can mend and which kept hold
+  # repair from ending. Every mode holds scan_en by case analysis, so no such hold path exists in
+  # sign-off.
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
