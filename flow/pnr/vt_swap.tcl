@@ -82,6 +82,23 @@ proc write_swaps {swaps file} {
   close $out
 }
 
+# The names of the pins on the data paths of some path ends, each once. Names are taken first, since
+# a timing query while the path ends are held makes them stale (a crash in the trial). A data path
+# ends at the launching register's or tile's clock pin.
+proc data_path_pins {path_ends} {
+  set names {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string match -nocase */clk $name]} {
+        break
+      }
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # Each round moves every cell on the data paths of the worst failing setup endpoints to the next faster
 # flavour, then times again. Registers, clock gates and the tiles keep their cells, and so does a cell
 # whose output has less than hold_guard ps of hold slack, since a faster cell shortens the hold paths
@@ -95,21 +112,8 @@ proc swap_setup_paths {rounds endpoints hold_guard} {
     if {![llength $ends]} {
       break
     }
-    # The paths' pins are taken by name first, since a timing query while the path ends are held
-    # makes them stale (a crash in the trial).
-    set names {}
-    foreach path_end $ends {
-      foreach pin [[$path_end path] pins] {
-        set name [get_full_name $pin]
-        # The data path ends at the launching register's or tile's clock pin.
-        if {[string match -nocase */clk $name]} {
-          break
-        }
-        lappend names $name
-      }
-    }
     set cells [dict create]
-    foreach name [lsort -unique $names] {
+    foreach name [data_path_pins $ends] {
       set pin [get_pins -quiet $name]
       if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
         continue
@@ -156,17 +160,7 @@ set ::vt_swap_original [dict create]
 proc revert_hold_paths {endpoints} {
   set swaps {}
   set ends [find_timing_paths -path_delay min -group_path_count $endpoints -endpoint_path_count 1 -slack_max 0]
-  set names {}
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name $pin]
-      if {[string match -nocase */clk $name]} {
-        break
-      }
-      lappend names $name
-    }
-  }
-  foreach name [lsort -unique $names] {
+  foreach name [data_path_pins $ends] {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       continue
