@@ -167,6 +167,29 @@ Own checks on the final files
    utilization      1 passed (tile), 3 passed (top, on the placed databases)
    upf_check        6 passed
 
+Flat timing
+-----------
+
+``make flat-timing`` timed both final netlists with both levels' SPEF in sta, each mode at SS and
+FF:
+
+.. code-block:: text
+
+   SS func     setup -255.6 ps (TNS -45.1 ns)   hold -32.3 ps
+   SS bypass   setup -255.6 ps (TNS -42.0 ns)   hold -32.3 ps
+   SS shift    setup +5,864.6 ps                hold +51.2 ps
+   FF func     setup +35.4 ps                   hold -90.3 ps (TNS -59.6 ns)
+   FF bypass   setup +35.4 ps                   hold -90.3 ps
+   FF shift    setup +6,212.9 ps                hold -7.1 ps
+
+Across the boundary at SS, the top's part of the paths into tiles 1 and 3 (the odd group bus to
+column 0) reaches 904 to 910 ps and out of tiles 2 and 6 (``res_count``) 877 ps, against the top's
+budget of 540 ps. The worst hold at FF runs from ``u_input.in_reg[498]`` into tile 6's and tile 2's
+``beat_data[498]``: those tiles' registers are clocked at a mean of 432 and 435 ps at FF, tiles 0 and
+4 at 327 and 330 ps, and the others at 368 to 393 ps. The top's own report, which adds each tile's
+view insertion delay to its clock pin, puts the same tiles at 288 to 367 ps, so the tree neither
+balances the tiles against each other nor matches the tiles' insertion in place.
+
 Findings
 --------
 
@@ -181,3 +204,5 @@ Findings
   nets that the unfinished route detours.
 - **The store assertions need to hold from a random start.** Gate-level simulation stops at time
   0 in the tile model, before reset.
+- **The top's tree leaves 108 ps between the tiles' registers at FF** in flat timing, and the
+  views' insertion delay falls 39 to 67 ps short of each tile's insertion in place.
