@@ -171,7 +171,7 @@ Flat timing
 -----------
 
 ``make flat-timing`` timed both final netlists with both levels' SPEF in sta, each mode at SS and
-FF:
+FF and func with either rail at the other's corner (build/verify_timing/flat_timing.txt):
 
 .. code-block:: text
 
@@ -181,6 +181,13 @@ FF:
    FF func     setup +35.4 ps                   hold -90.3 ps (TNS -59.6 ns)
    FF bypass   setup +35.4 ps                   hold -90.3 ps
    FF shift    setup +6,212.9 ps                hold -7.1 ps
+   SS func, tile rail fast    setup -255.6 ps   hold -5.0 ps
+   SS func, top rail fast     setup -255.6 ps   hold -32.3 ps
+   FF func, tile rail slow    setup -1.0 ps     hold -122.3 ps (TNS -96.1 ns)
+   FF func, top rail slow     setup +35.4 ps    hold -90.3 ps
+
+Its verdict is 1 passed (SS shift) and 9 failed; the rail runs derate one level's cells by 1.23,
+one rail at 0.63 V against the other at 0.77 V.
 
 Across the boundary at SS, the top's part of the paths into tiles 1 and 3 (the odd group bus to
 column 0) reaches 904 to 910 ps and out of tiles 2 and 6 (``res_count``) 877 ps, against the top's
