@@ -197,6 +197,25 @@ budget of 540 ps. The worst hold at FF runs from ``u_input.in_reg[498]`` into ti
 view insertion delay to its clock pin, puts the same tiles at 288 to 367 ps, so the tree neither
 balances the tiles against each other nor matches the tiles' insertion in place.
 
+Clock levels and IR maps
+------------------------
+
+``make clock-levels`` (2 passed; it measures and does not judge) gives the insertion delay of clk
+at each group's registers, flat:
+
+.. code-block:: text
+
+   Group       Registers   SS min   SS max  SS mean   FF min   FF max  FF mean
+   top              3166    403.6    620.0    507.1    249.9    387.7    317.1
+   u_tile_0         5723    427.7    580.5    515.5    274.5    381.4    327.2
+   u_tile_2         5723    537.4    707.2    633.6    371.8    493.7    431.8
+   u_tile_6         5723    540.1    710.4    636.6    374.2    496.7    434.5
+   all                 -    403.6    710.4        -    249.9    496.7        -
+
+``make ir-maps`` drew the drop maps of VDD and VDD_CMP from the sign-off run's results with the bump
+map (2 passed: the maps exist). Their figures, 9.2% on VDD and 3.4% on VDD_CMP, come from a layout
+whose supplies are shorted to each other and to signals, so they judge nothing yet.
+
 Findings
 --------
 
