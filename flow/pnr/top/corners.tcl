@@ -56,7 +56,7 @@ proc tile_insertion_delay {scene} {
 }
 
 # Clock arrival at the top's registers against that at each tile's registers
-# (its clock pin plus its insertion delay), in ps. The signoff helpers that
+# (its clock pin plus its insertion delay), in ps. The signoff procedures that
 # the constraints source give both.
 proc report_tile_balance {} {
   foreach scene {slow fast} {
