@@ -110,17 +110,41 @@ ci-checks: place-tile
 	else echo "ci-checks: the floorplan check failed the damaged tile, as it must"; fi
 
 # SIGN-OFF
+# A level's run is repeated when the content of anything that it reads has changed, or when its last
+# run did not pass. Every step runs even when an earlier one fails, so that one pass lists every
+# miss, and make signoff then fails.
 .PHONY: signoff-tile signoff-top signoff-scripts
-# The own checks read the final views and the sign-off runs' results, and build neither, so they
-# start only once both runs have ended.
-signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory signoff-scripts
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one level or check failed" >&2; fi; \
+	exit $$status
 
-signoff-tile: final-tile
+SIGNOFF_SOURCES := $(TOP_RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*.hex) $(wildcard constraints/*) \
+  $(wildcard designs/*.json) $(wildcard signoff/*.toml)
+SIGNOFF_TILE_FILES := $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds $(TILE)/dcc_tile.lef \
+  $(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib
+
+signoff-tile: build/signoff/dcc_tile.passed
+build/signoff/dcc_tile.hash: $(SIGNOFF_TILE_FILES) $(SIGNOFF_SOURCES) FORCE
+	@mkdir -p build/signoff
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+build/signoff/dcc_tile.passed: build/signoff/dcc_tile.hash
+	rm -f $@
 	$(SIGNOFF) run --record signoff/dcc_tile.toml
+	cp $< $@
 
-signoff-top: final-top signoff-tile
+signoff-top: build/signoff/dcc_top.passed
+build/signoff/dcc_top.hash: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds $(SIGNOFF_TILE_FILES) \
+  $(SIGNOFF_SOURCES) FORCE
+	@mkdir -p build/signoff
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+build/signoff/dcc_top.passed: build/signoff/dcc_top.hash
+	rm -f $@
 	$(SIGNOFF) run --record signoff/dcc_top.toml
+	cp $< $@
 
 # OWN CHECKS
 # signoff-scripts and the checks it runs are in these two files.
