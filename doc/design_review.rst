@@ -199,3 +199,57 @@ Second review
      - Flat timing runs of both levels with one rail's cells 1.23 times slower or faster than the
        other's (0.63 V against 0.77 V), each rail in turn, at SS and at FF.
      - ``make flat-timing`` (four opposite-rail runs)
+
+
+Third review
+============
+
+The floorplan moved the output stage above column 0 and the west of column 1 and spread ``IN_REG``
+over the foot of the column 1/2 channel, after the first detailed route (run r14) failed in spine A.
+The changed floorplan section was reviewed in the same way, against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - With only the odd bits' registers at the channel's foot, the even bits stayed at their tile
+       pins above column 2, so the west third of column 2 held both. Its cell area per um came out
+       1.11 times that of the old column 2, and the placement measured 0.72 to 0.74 in those 10 um
+       bins before the tree, against 0.29 to 0.44 in the east of column 2.
+     - serious
+     - Every bit of ``IN_REG`` and the hold register is spread in bit order from 65% of column 1 to
+       95% of column 2. The densest bin of spine A is then 0.69 before the tree, above column 1.
+     - run r16 (density by 10 um bin, global route)
+   * - m13
+     - The routing cut table still gave the first plan's loads, and some rows did not follow from it:
+       512 data inputs enter on the notch's west edge, not 470, and the odd group bus climbing over
+       tile 6 was left out of that cut.
+     - minor
+     - The table is marked as the first plan's estimate. The present floorplan is judged by its
+       global route.
+     - run r16 (global route)
+   * - m14
+     - The plan did not say where the odd group bus climbs to spine C once its drivers sit over the
+       channel's foot. Climbing in the channel itself, it would share 749 vertical tracks with the 512
+       odd inputs coming down.
+     - minor
+     - It climbs to the band repeater at the bit's tile pins in the driver's column, over tile 4 or
+       tile 6.
+     - run r16 (global route)
+   * - m15
+     - Slew repeaters on the block input nets, now allowed outside hold repair, were not in the plan,
+       nor where they land.
+     - minor
+     - The floorplan section states the rule, its reason and the spine C band as their place.
+     - run r16 (tree stage)
+   * - m16
+     - The floorplan text gave the spine C band nine rows, the derived sizes 1.890 um (seven).
+     - minor
+     - seven rows in both
+     - specification

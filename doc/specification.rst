@@ -559,22 +559,39 @@ clock, alternating on M3 and M5.
      - bounding box 327.888 x 275.400 um (90,300 um2) with the notch of 101.952 x 85.320 um blocked,
        81,602 um2 of L
 
-Spine A holds the input stage in its east half near the notch, the output stage above column 1 and
-the column 1/2 channel, and the clamps, group ORs and bypass gates of the six tiles that face it. The
-cells of one bus bit (its clamps, column OR, ``IN_REG`` and hold register bits, output flop and port
-buffer) sit at that bit's x. Each group bus bit gets one repeater per column. A band along spine C,
-nine rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the odd group bus,
-which climbs to spine C above column 2 and comes down to column 0 across tile 3. Block input pins sit
-on both notch edges with bits ``k`` and ``k + 512`` on the same edge. Output pins sit on the south
-edge under column 1 and the column 1/2 channel, bits ``k`` and ``k + 512`` side by side, in the order
-of the tile's result pins. Ring, test and power-control pins sit on the north edge next to the control
-strip, and ``clk`` and ``rst_n`` enter at the notch corner.
+Spine A holds the input stage in its east half near the notch, the output stage above column 0 and
+the west 60% of column 1, and the clamps, group ORs and bypass gates of the six tiles that face it.
+The clamps and column OR of a bus bit sit at that bit's tile pins. ``IN_REG`` and the hold register
+are spread in bit order from 65% of column 1's width to 95% of column 2's, over the foot of the
+column 1/2 channel, where the odd bits come down from the notch's west edge. The even bits come down
+across tile 6 from the notch's south edge and reach their registers within about 47 um of their
+pins. An output flop sits above its pin. Each group bus bit gets one repeater per column. A band
+along spine C, seven rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the
+odd group bus. That bus climbs from its driver to the band at the bit's tile pins in the driver's
+column, over tile 4 or tile 6, runs west along spine C, and comes down to column 0 across tile 3.
+Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. Output
+pins sit on the south edge under column 0 and the west 60% of column 1, bits ``k`` and ``k + 512``
+side by side, in the order of the tile's result pins. Ring, test and power-control pins sit on the
+north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the notch corner.
+
+The block input nets run up to about 230 um from the notch edges to their port buffers beside
+``IN_REG``. The placement and tree stages may repeat them for slew, and those repeaters land in the
+spine C band where the nets cross it. Hold on these inputs is repaired after the port buffer, in
+spine A, because hold buffers at the pin end packed the band below the notch to 96% (run r13).
+
+The first floorplan put the output stage above column 1 and the column 1/2 channel and every
+``IN_REG`` bit above column 2, at its tile pins. Spine A there then held the output stage, the input
+stage and the input hold buffers at 0.73 to 0.86 cell density after the tree, while column 0 held
+under 0.2, and the detailed route left 39,105 violations in it (run r14). The odd inputs also turned
+east along spine A at the channel's foot, where most of the remaining global route overflow lay
+(run r15). The layout above spreads spine A's cells over all three columns and ends the odd inputs
+near where they reach spine A.
 
 Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles,
 where the global route takes no derating on M6 and M7. M8 and M9 carry power only, and the M5 to M8
 via stacks in the spines keep two cut rows, so M6 runs under the M8 straps.
 
-.. list-table:: Routing cuts (pre-synthesis plan, M7 ends of M6 runs counted)
+.. list-table:: Routing cuts (first plan, M7 ends of M6 runs counted)
    :header-rows: 1
    :widths: 46 14 12 14 14
 
@@ -614,7 +631,8 @@ via stacks in the spines keep two cut rows, so M6 runs under the M8 straps.
      - 1,032
      - 41%
 
-The floorplan is accepted only after a global route of the top on the tile abstracts shows no overflow.
+The table is the first plan's estimate, before the output stage and ``IN_REG`` moved. The floorplan
+is judged by a global route of the top on the tile abstracts, and is accepted only with no overflow.
 
 
 Clocks and modes

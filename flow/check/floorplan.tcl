@@ -266,7 +266,7 @@ if {$level eq "dcc_top"} {
     dict set sides $name $edge
     switch -glob $name {
       out_* {
-        set ok [expr {$edge eq "south" && $x >= [lindex $column_x 1] && $x <= [lindex $column_x 2] + $tile_width}]
+        set ok [expr {$edge eq "south" && $x >= [lindex $column_x 0] && $x <= [lindex $column_x 1] + $tile_width}]
       }
       in_* {
         set ok [expr {$edge in {notch_south notch_west}}]

@@ -42,6 +42,22 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# BLOCK INPUT NETS
+# The block inputs' minimum delay of 0 counts from the mean clock arrival, and IN_REG is clocked after
+# the mean, so each input takes about two hold buffers. On the net from a notch pin to its port
+# buffer, hold repair puts them at the pin end, in the nearest rows: the spine C band below the notch.
+# There 1,164 of them packed the band to 96%, and 647 of the global route's 1,561 overflow lay at its
+# west end (run r13). These nets are therefore held during hold repair only, which then buffers after
+# the port buffer, in spine A beside IN_REG. Held for every repair, they kept no repeater for slew
+# either, and 276 port buffers missed the slew limit (run r14).
+proc hold_block_inputs {held} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match in_data* [$bterm getName]] || [$bterm getName] eq "in_valid"} {
+      [$bterm getNet] setDoNotTouch $held
+    }
+  }
+}
+
 # The tile's insertion delay is the mean of the rising and falling clock-tree
 # paths of its Liberty view, as the tree builder reads it.
 proc tile_insertion_delay {scene} {

@@ -47,28 +47,14 @@ estimate_parasitics -placement
 report_tile_balance
 report_corners
 
-# BLOCK INPUT NETS
-# The block inputs' minimum delay of 0 counts from the mean clock arrival, and IN_REG is clocked after
-# the mean, so each input takes about two hold buffers (2,591 in all). On the net from a notch pin to
-# its port buffer, a hold buffer lands at the pin end, in the nearest rows: the spine C band below the
-# notch, which also holds the odd group bus repeaters. There 1,164 of them packed the band to 96%, and
-# 647 of the global route's 1,561 overflow lay at its west end (run r13). These nets are therefore left as they are,
-# and hold is repaired after the port buffer, in spine A beside IN_REG.
-set block_input_nets 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[string match in_data* [$bterm getName]] || [$bterm getName] eq "in_valid"} {
-    [$bterm getNet] setDoNotTouch 1
-    incr block_input_nets
-  }
-}
-puts "BLOCK INPUTS: $block_input_nets port nets held"
-
 # TIMING REPAIR
 # Hold is repaired with 20 ps to spare, because flat timing across both
 # levels reads hold inside and at the tile a few ps worse than the views.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+hold_block_inputs 1
 repair_hold 20
+hold_block_inputs 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

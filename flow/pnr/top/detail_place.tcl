@@ -64,15 +64,15 @@ build_fanout_tree [[$scan_buffer findITerm Y] getNet]
 global_connect
 
 # GROUP BUS REPEATERS
-# A group bus bit runs from its driver above column 2 to the tiles of every
-# column. repair_design strings half a dozen small buffers along such a net,
-# which filled spine A above column 1. Each bit is instead repeated once in
-# every further column at the bit's tile pins, by a repeater that drives that
-# column's loads and the repeater of the next column. The even bus stays in
-# spine A. The odd bus, which serves tiles 5 and 7 in spine C as well as
-# tiles 1 and 3, is repeated in the spine C band from the driver's own column
-# on, so that it climbs to spine C above column 2 and does not run along
-# spine A at all.
+# A group bus bit runs from its driver at the foot of the column 1/2 channel
+# to the tiles of every column. repair_design strings half a dozen small
+# buffers along such a net, which filled spine A above column 1. Each bit is
+# instead repeated once in every further column at the bit's tile pins, by a
+# repeater that drives that column's loads and the repeater of the next
+# column. The even bus stays in spine A. The odd bus, which serves tiles 5 and
+# 7 in spine C as well as tiles 1 and 3, is repeated in the spine C band from
+# the driver's own column on, so that it climbs to spine C over the driver's
+# column and does not run along spine A at all.
 proc middle_row_y {prefix} {
   set ys [lsort -integer [lmap row [$::block getRows] {
     expr {[string match ${prefix}_* [$row getName]] ? [lindex [$row getOrigin] 1] : [continue]}

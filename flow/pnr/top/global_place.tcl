@@ -33,7 +33,8 @@ global_connect
 # and every stray bit costs a wire along M6 over the tiles.
 #   clamps        at their tile pin, in the spine rows next to the tile
 #   column ORs    between their two clamps, in the middle rows
-#   IN_REG        with the hold register, above column 2 at the bit's tile pins
+#   IN_REG        with the hold register, in bit order over the foot of the
+#                 column 1/2 channel
 #   output stage  hold and output flops at their output pins
 #   port buffers  beside the flops they serve
 set tile_of {}
@@ -126,11 +127,20 @@ foreach inst [$block getInsts] {
 }
 
 # Input and output registers
+# IN_REG and the hold register are spread in bit order from the east of
+# column 1 to the east of column 2, over the foot of the column 1/2 channel
+# where the odd bits come down from the notch's west edge. Anchored at the
+# bit's tile pins above column 2, all 515 odd inputs turned east along spine A
+# there and overflowed (run r15), and with only the odd bits moved the west of
+# column 2 held both halves at 0.74 density (run r16).
 set flop_rows [list 4 [expr {$top_row - 4}] $middle_row]
+set tile_width [[[dict get $tile_of u_tile_0] getMaster] getWidth]
+set foot_west [expr {[[[dict get $tile_of u_tile_0] getBBox] xMin] + 0.65 * $tile_width}]
+set foot_east [expr {[[[dict get $tile_of u_tile_2] getBBox] xMin] + 0.95 * $tile_width}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_input\.(in_reg|beat_hold)\\?\[(\d+)\\?\]} $name -> register bit]} {
-    set x [tile_pin_x u_tile_2 "blk_data\[[expr {$bit % 512}]\]"]
+    set x [expr {round($foot_west + ($bit % 512 + 0.5) * ($foot_east - $foot_west) / 512)}]
   } elseif {[regexp {^u_output\.(out_data|hold_data)\\?\[(\d+)\\?\]} $name -> register bit]} {
     set x [centre_x [[lindex [[$block findBTerm "out_data\[$bit\]"] getBPins] 0] getBBox]]
   } else {

@@ -62,17 +62,18 @@ proc place_row {names layers edge start end fixed} {
 }
 
 # BLOCK OUTPUT
-# Every output pin lies under column 1 and the column 1/2 channel, with bits
-# k and k+512 side by side. The output stage takes each bit of both halves
-# from both group result buses, and the sources of those buses lie in
-# columns 0 to 2, so column 1 is the one place that every bit reaches in
-# three wires across spine A (the two group buses and the column 2 result).
+# The output pins lie under column 0 and the west part of column 1, with bits
+# k and k+512 side by side. The output stage sits over its pins, so it fills
+# spine A above the light column 0 and leaves the foot of the column 1/2
+# channel to the input stage. Under column 1 and the channel, as first
+# planned, spine A there reached 0.86 density and did not route (run r14).
 # Pins follow the tile's result pins in order and spread evenly over the
 # free M7 tracks, which leaves the tile grid's M7 straps (2.7 um into each
 # tile, then every 10.8 um) clear, so every output runs straight down.
 set strap_offset 2.7
 set strap_pitch 10.8
 set strap_span {-0.4 1.05}          ;# strap pair and a track of clearance
+set output_end 0.6                  ;# fraction of column 1
 set out_pins {}
 set out_data [bus_bits out_data*]
 set half [expr {[llength $out_data] / 2}]
@@ -93,10 +94,11 @@ set out_pins [lmap pin [lsort -real -index 0 [lsort -integer -index 1 $out_pins]
 
 lassign [dict get $tracks M7] track_offset track_pitch
 set slots {}
-for {set x [expr {$track_offset + ceil(($column_1 + 0.2 - $track_offset) / $track_pitch) * $track_pitch}]} \
-    {$x < $column_2 - 0.2} {set x [expr {$x + $track_pitch}]} {
-  set into [expr {fmod($x - $column_1 - $strap_offset, $strap_pitch)}]
-  set over_strap [expr {$x < $column_1 + $tile_width && ($into > [lindex $strap_span 0] + $strap_pitch || \
+for {set x [expr {$track_offset + ceil(($column_0 + 0.2 - $track_offset) / $track_pitch) * $track_pitch}]} \
+    {$x < $column_1 + $output_end * $tile_width} {set x [expr {$x + $track_pitch}]} {
+  set tile_x [expr {$x < $column_1 ? $column_0 : $column_1}]
+  set into [expr {fmod($x - $tile_x - $strap_offset, $strap_pitch)}]
+  set over_strap [expr {$x < $tile_x + $tile_width && ($into > [lindex $strap_span 0] + $strap_pitch || \
     ($into > [lindex $strap_span 0] && $into < [lindex $strap_span 1]))}]
   if {!$over_strap} {
     lappend slots $x

@@ -19,7 +19,9 @@ report_corners
 
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+hold_block_inputs 1
 repair_hold 20
+hold_block_inputs 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
