@@ -173,3 +173,26 @@ period, with placement parasitics unless a record says otherwise.
      - not measured
      - 3db9747 with output pins under columns 0 and 1
      - column 1's overflow gone, column 2's west end left; not taken into the flow
+   * - `r16 <r16_top_floorplan_spread.rst>`_
+     - top
+     - detailed route, stopped in iteration 2 (scratch build)
+     - +15.9 (placed); -301.6 (routing stage's global route)
+     - -53,147 (global route)
+     - +20.0 (FF, repair)
+     - 0 (floorplan, 30 rounds); 110 (after the tree and repair)
+     - 27,881 router violations after iteration 1
+     - 67,592 (with tiles)
+     - 6e66512
+     - output stage over column 0, ``IN_REG`` over the column 1/2 channel's foot; floorplan
+       accepted, spine A above column 1 does not route
+   * - `r17 <r17_tile_assertion_guard.rst>`_
+     - tile
+     - views (clean clone)
+     - -47.5 (after the ECO)
+     - -70.2
+     - +1.7 (FF)
+     - not run
+     - 0
+     - 4,934
+     - ffb4629
+     - store assertion guard moves the tile's synthesis; taken back at 0d45e62

@@ -79,7 +79,9 @@ proc middle_row_y {prefix} {
   }]]
   return [lindex $ys [expr {[llength $ys] / 2}]]
 }
-set repeaters [list [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] [middle_row_y spine_a] NULL \
+# A spine A repeater drives two tile pins and a few bypass gates. As BUFx12f the 354 of them took
+# 93 um2 of spine A, and as BUFx6f 52 um2 (run r16).
+set repeaters [list [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y spine_a] NULL \
   [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y spine_c_band] [$block findGroup spine_c_band]]
 set column_tiles {}
 foreach inst [$block getInsts] {

@@ -164,8 +164,8 @@ set cuts [list \
     [list [list M6 $t0y1 $t4y2] [list {M2 M4} {*}$spine_a]] \
   "spine A to spine C, column 0/1 channel and tile 3" y [on_gcell_edge [expr {($t3y1 + $t3y2) / 2}]] \
     [list [list M7 $t3x1 $t3x2] [list {M3 M5 M7} $t3x2 $t4x1]] \
-  "output stage to the south edge across tiles 0 and 2" y [on_gcell_edge [expr {($t0y1 + $t0y2) / 2}]] \
-    [list [list M7 $t0x1 $t0x2] [list {M3 M5 M7} $t0x2 $t2x1] [list M7 $t2x1 $t2x2]] \
+  "output stage to the south edge across tiles 1 and 0" y [on_gcell_edge [expr {($t0y1 + $t0y2) / 2}]] \
+    [list [list M7 $t1x1 $t1x2] [list {M3 M5 M7} $t1x2 $t0x1] [list M7 $t0x1 $t0x2]] \
 ]
 # LAYER OVERFLOW BY REGION
 # Overflow of each layer, over each tile and over the top-logic regions

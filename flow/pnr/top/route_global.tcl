@@ -28,11 +28,12 @@ foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
   set_global_routing_layer_adjustment $layer $value
 }
 # The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
-# stage, and is a BLOCK again before anything else reads it. Three rip-up rounds serve here, since
-# this route gives parasitics only: ten took 20 minutes in r13.
+# stage, and is a BLOCK again before anything else reads it. It takes the routing stage's ten rip-up
+# rounds, so that repair sees the detours that the routing stage will make. Repaired on three rounds,
+# setup read +10.2 ps here and -301.6 ps on the routing stage's route (run r16).
 set tile_master [[ord::get_db] findMaster dcc_tile]
 $tile_master setType PAD
-global_route -verbose -congestion_iterations 3 -allow_congestion \
+global_route -verbose -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build_dir/congestion_route_global.rpt
 $tile_master setType BLOCK
 write_db $build_dir/route_global.odb
