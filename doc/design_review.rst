@@ -80,13 +80,13 @@ First review
      - serious
      - The output stage moved into spine A above columns 1 and 2 with the output pins below it. Results
        of tiles 5 and 7 use the column 0 and 1 channel. The cut table counts M7 ends.
-     - top global route, runs r03 to r11: not met. The overflow fell from 493,526 (r03) to 82 (r11,
+     - top global route, runs r03 to r16: met at r16. The overflow fell from 493,526 (r03) to 82 (r11,
        with the tile typed PAD for the global router, whose BLOCK class withholds five of nine M6
-       tracks over every tile). Every planned cut is under 60%, and the rest is spine A's own load at the
-       column 1/2 boundary. The first detailed route (r14) left 39,105 violations in spine A above
-       columns 1 and 2, where the output stage, the input stage and the hold cells reach 0.73 to 0.86
-       cell density; output pins under columns 0 and 1 move the global route's overflow to the foot
-       of the column 1/2 channel (r15). Open
+       tracks over every tile), and to 0 once the output stage moved over column 0 and ``IN_REG``
+       over the foot of the column 1/2 channel (r16, every cut at or under 56%). The first detailed
+       route (r14) left 39,105 violations in spine A above columns 1 and 2, at 0.73 to 0.86 cell
+       density; on the r16 floorplan 27,881 are left after iteration 1, 20,704 of them above column
+       1. The detailed route is open
    * - m1
      - Pixel 0 inside the width select forced width 8, so a flat block took two sectors.
      - minor

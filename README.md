@@ -7,15 +7,16 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Placed top level on the L outline, run r07](runs/img/r07_top_floorplan.png)
+![Placed top level on the L outline, run r16](runs/img/r16_top_floorplan.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12 and
-r14). The top is not. It now has a first routed layout, GDS and a full `signoff` run (run r14), but
-its detailed route was stopped after two iterations with 39,105 violations, almost all in spine A
-above columns 1 and 2, where the cell density after the clock tree reaches 0.73 to 0.86. Its
-floorplan is not accepted yet (global route overflow 82, run r11). The open items stand in
-`signoff/pending`.
+r14). The top is not. Its floorplan is accepted: with the output stage over column 0 and `IN_REG`
+spread over the foot of the column 1/2 channel, the top's global route on the tile's views ends with
+no overflow (run r16). Its detailed route does not converge yet. After the tree and repair it left
+27,881 violations after two iterations, 20,704 of them in spine A above column 1, where the cell
+density reaches 0.69 before the tree (run r16). The last full `signoff` run of the top is r14's, on
+the first floorplan. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,12 +24,12 @@ floorplan is not accepted yet (global route overflow 82, run r11). The open item
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -214.6 ps setup (SS) and -24.8 ps hold (FF) on its first, unfinished route | r10, r14 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -214.6 ps setup (SS) and -24.8 ps hold (FF) on its first, unfinished route; top +15.9 ps placed on the accepted floorplan | r10, r14, r16 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 51.7%, spine C band 58.4%, control strip 55.8% | r07 |
-| Top global route | no overflow | not met: 82 overflow with the tile typed PAD for the global router, every planned cut under 60% | r11 |
+| Top-logic utilization | 56% | spine A 52.4%, spine C band 54.4%, control strip 55.8% (placed) | r16 |
+| Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
 | SLVT share | at most 25% of cells | 0.2% of the tile, 17.7% of the routed top's own cells, 1.8% of both levels | own SLVT count, r14 |
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top not judged, since the unfinished route shorts the supplies (759 shorts) | r10, r14 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r14 |
@@ -43,14 +44,17 @@ coverage and mutants, the constraints of every mode, the power intent, synthesis
 the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
 sign-off run.
 
-Open: the top's floorplan and with it a clean top. Its first routed layout (run r14) has GDS and a
-full sign-off run in func, bypass and shift, which fails nine checks: routing, drc, lvs and ir on
-the unfinished route's shorts, setup (-214.6 ps at SS) and hold (-24.8 ps at FF), slew, clock
-arrival at the port registers, crossings (mended since in the configuration) and gate-level
-simulation, where the tile model's store assertions fire before reset. The project's own checks
-(clamps, UPF, power-off, reset, scan shift, SLVT share, utilization) pass on the top's final files.
-`make signoff` from a clean checkout rebuilt and signed off the tile and built the top to GDS (run
-r14).
+Open: a clean top. Its floorplan is accepted (run r16), but spine A above column 1 does not route
+in detail. The first routed layout (run r14, on the first floorplan) has GDS and a full sign-off
+run in func, bypass and shift, which fails nine checks: routing, drc, lvs and ir on the unfinished
+route's shorts, setup (-214.6 ps at SS) and hold (-24.8 ps at FF), slew, clock arrival at the port
+registers, crossings (mended since in the configuration) and gate-level simulation. There the tile
+model's store assertions fire before reset. A guard mends that, but it moves the tile's synthesis,
+and the tile rebuilt with it misses setup by 47.5 ps (run r17), so it waits for a tile flow with
+margin. The project's own checks (clamps, UPF, power-off, reset, scan shift, SLVT share,
+utilization) pass on r14's final files. `make signoff` from a clean checkout rebuilt and signed off
+the tile and built the top to GDS (run r14). It now repeats a level's sign-off run only when that
+level's inputs change, and runs every step before it fails.
 
 ## Tools
 
@@ -76,10 +80,11 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
-repeats exactly only at a fixed thread count. While the top's floorplan is not accepted, its routing
-stage needs `ALLOW_CONGESTION=1` to route through the global router's overflow, and
-`ROUTE_ITERATIONS` (40 by default) is the detailed router's last iteration; the recorded top was
-built with `ROUTE_ITERATIONS=1`, which ran iterations 0 and 1 (run r14).
+repeats exactly only at a fixed thread count. The floorplan's global route ends with no overflow,
+but the routing stage's global route after the tree and repair still leaves some (110 in run r16),
+so that stage needs `ALLOW_CONGESTION=1` to route through it. `ROUTE_ITERATIONS` (40 by default) is
+the detailed router's last iteration; the recorded top was built with `ROUTE_ITERATIONS=1`, which
+ran iterations 0 and 1 (run r14).
 
 ## Layout of the repository
 
