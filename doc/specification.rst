@@ -588,8 +588,10 @@ east along spine A at the channel's foot, where most of the remaining global rou
 near where they reach spine A.
 
 Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles,
-where the global route takes no derating on M6 and M7. M8 and M9 carry power only, and the M5 to M8
-via stacks in the spines keep two cut rows, so M6 runs under the M8 straps.
+where the global route takes no derating on M6 and M7. After the tree, the global route also takes
+half of M2 and M4 inside spine A, so that wires along the spine run on M6 and the lower layers stay
+with the cells' own wiring (run r18). M8 and M9 carry power only, and the M5 to M8 via stacks in the
+spines keep two cut rows, so M6 runs under the M8 straps.
 
 .. list-table:: Routing cuts (first plan, M7 ends of M6 runs counted)
    :header-rows: 1

@@ -196,3 +196,15 @@ period, with placement parasitics unless a record says otherwise.
      - 4,934
      - ffb4629
      - store assertion guard moves the tile's synthesis; taken back at 0d45e62
+   * - `r18 <r18_top_spine_layers.rst>`_
+     - top
+     - detailed route, iterations 0 and 1 (scratch build)
+     - -28.5 (repair); -218.2 (routing stage's global route)
+     - -21,776 (global route)
+     - met (FF, repair)
+     - 1,571 (after the tree); 3,302 (after repair)
+     - 16,575 router violations after iteration 1
+     - 67,633 (with tiles)
+     - 5b75e4c with the spine A layer adjustment of the next commit
+     - half of M2 and M4 in spine A for the global router; spine A's violations fall by two thirds,
+       M7 over tiles 0 and 4 crowds

@@ -42,6 +42,25 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# SPINE A ROUTING LAYERS
+# The detailed router failed in spine A above column 1, most on M4, where the global router saw room
+# (run r16: 20,704 violations there after iteration 1, 110 overflow). The global router therefore
+# gets half of the horizontal M2 and M4 in spine A, so that wires along the spine move up to M6 and
+# the cells' own wiring keeps the lower layers. Halving M3 and M5 as well left 14,661 overflow after
+# ten rounds, since the tile pins reach the spine on those layers (run r18).
+proc adjust_spine_a_layers {} {
+  set block [ord::get_db_block]
+  set boxes [lmap row [$block getRows] {expr {[string match spine_a_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set region [lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}]
+  foreach layer {M2 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+  }
+}
+
 # BLOCK INPUT NETS
 # The block inputs' minimum delay of 0 counts from the mean clock arrival, and IN_REG is clocked after
 # the mean, so each input takes about two hold buffers. On the net from a notch pin to its port
