@@ -15,7 +15,8 @@ r14). The top is not. Its floorplan is accepted: with the output stage over colu
 spread over the foot of the column 1/2 channel, the top's global route on the tile's views ends with
 no overflow (run r16). Its detailed route does not converge yet. After the tree and repair it left
 27,881 violations after two iterations, 20,704 of them in spine A above column 1, where the cell
-density reaches 0.69 before the tree (run r16). The last full `signoff` run of the top is r14's, on
+density reaches 0.69 before the tree (run r16). With half of M2 and M4 in spine A for the global
+router it leaves 16,575, now shared with M7 over the tiles beside that part of the spine (run r18). The last full `signoff` run of the top is r14's, on
 the first floorplan. The open items stand in `signoff/pending`.
 
 ## Targets and results
