@@ -77,7 +77,7 @@ setup at SS is +15.9 ps, and +37.4 ps once the odd group bus's bypass loads stay
      - 56%
 
 The stage's sixth cut still crossed tiles 0 and 2, where the output stage stood before, and is left
-out. It now crosses tiles 1 and 0 (global route stage after 6e66512).
+out. It crosses tiles 1 and 0 from 5b75e4c on.
 
 .. image:: img/r16_top_congestion.png
    :width: 600
