@@ -245,6 +245,10 @@ module dcc_tile #(
   // STORE LIFETIMES
   // A store copy is busy while a block that wrote it earlier still has a read in a later cycle.
   // Writing it then would hand that block the data of the next one.
+  // In simulation the checks start with the tile's first reset, because the stores and their owners
+  // disagree in any state before it. Synthesis reads them unguarded, as any new name in the tile
+  // moves its netlist.
+`ifdef SYNTHESIS
   block_spacing: assert property (@(posedge clk) disable iff (!reset_n) !(blk_valid & (|cycle_valid[7:1])));
 
   beat_store: assert property (@(posedge clk) disable iff (!reset_n) !(blk_valid & cycle_valid[1]));
@@ -261,5 +265,36 @@ module dcc_tile #(
     raw_low_store: assert property (@(posedge clk) disable iff (!reset_n) !(raw_low_write[i] & (|raw_owner[i][14:2])));
     raw_high_store: assert property (@(posedge clk) disable iff (!reset_n) !(raw_high_write[i] & (|raw_owner[i][15:3])));
   end
+`else
+  // The flag takes its start value from its declaration, which a random or all-ones start state
+  // does not override.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  logic unchecked;
+  assign unchecked = !reset_n || !checks_on;
+
+  block_spacing: assert property (@(posedge clk) disable iff (unchecked) !(blk_valid & (|cycle_valid[7:1])));
+
+  beat_store: assert property (@(posedge clk) disable iff (unchecked) !(blk_valid & cycle_valid[1]));
+  row0_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[1] & (|cycle_valid[5:2])));
+  row1_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[2] & (|cycle_valid[9:3])));
+  difference_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[1] & cycle_valid[2]));
+  width_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[3] & (|cycle_valid[10:4])));
+  product_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[4] & (|cycle_valid[11:5])));
+  offset_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[5] & (|cycle_valid[12:6])));
+  pack_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[7] & (|cycle_valid[14:8])));
+  count_store: assert property (@(posedge clk) disable iff (unchecked) !(cycle_valid[13] & (|cycle_valid[15:14])));
+
+  for (genvar i = 0; i < RAW_BUFFERS; i++) begin : g_raw_check
+    raw_low_store: assert property (@(posedge clk) disable iff (unchecked) !(raw_low_write[i] & (|raw_owner[i][14:2])));
+    raw_high_store: assert property (@(posedge clk) disable iff (unchecked) !(raw_high_write[i] & (|raw_owner[i][15:3])));
+  end
+`endif
 
 endmodule

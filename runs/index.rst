@@ -208,3 +208,14 @@ period, with placement parasitics unless a record says otherwise.
      - 5b75e4c with the spine A layer adjustment of the next commit
      - half of M2 and M4 in spine A for the global router; spine A's violations fall by two thirds,
        M7 over tiles 0 and 4 crowds
+   * - `r19 <r19_tile_guard_outside_synthesis.rst>`_
+     - tile
+     - synthesis, sign-off
+     - +8.8 (extracted)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 4,891 (cells)
+     - guarded tile RTL on the r10 layout
+     - store assertion guard outside synthesis; netlist unchanged, tile SIGNOFF PASS

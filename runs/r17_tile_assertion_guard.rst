@@ -54,3 +54,5 @@ The guard was taken back at 0d45e62, and the tile stays as signed off. It return
 that closes such a rebuild: a repeater tree for ``scan_en`` with slew margin, and the reset
 register's path to the clock gate enables. The top's gate-level check stays a listed miss until
 then. The figures come from the build logs of the clone, which are not kept.
+
+The guard returned at r19, outside synthesis, where it leaves the tile's netlist unchanged.

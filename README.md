@@ -50,9 +50,9 @@ in detail. The first routed layout (run r14, on the first floorplan) has GDS and
 run in func, bypass and shift, which fails nine checks: routing, drc, lvs and ir on the unfinished
 route's shorts, setup (-214.6 ps at SS) and hold (-24.8 ps at FF), slew, clock arrival at the port
 registers, crossings (mended since in the configuration) and gate-level simulation. There the tile
-model's store assertions fire before reset. A guard mends that, but it moves the tile's synthesis,
-and the tile rebuilt with it misses setup by 47.5 ps (run r17), so it waits for a tile flow with
-margin. The project's own checks (clamps, UPF, power-off, reset, scan shift, SLVT share,
+model's store assertions fired before reset. They now start at the tile's first reset by a guard
+that only simulators read, so the tile's netlist is unchanged and the tile signs off again (run r19).
+The project's own checks (clamps, UPF, power-off, reset, scan shift, SLVT share,
 utilization) pass on r14's final files. `make signoff` from a clean checkout rebuilt and signed off
 the tile and built the top to GDS (run r14). It now repeats a level's sign-off run only when that
 level's inputs change, and runs every step before it fails.
