@@ -565,7 +565,9 @@ The clamps and column OR of a bus bit sit at that bit's tile pins. ``IN_REG`` an
 are spread in bit order from 65% of column 1's width to 95% of column 2's, over the foot of the
 column 1/2 channel, where the odd bits come down from the notch's west edge. The even bits come down
 across tile 6 from the notch's south edge and reach their registers within about 47 um of their
-pins. An output flop sits above its pin. Each group bus bit gets one repeater per column. A band
+pins. An output flop sits above its pin. Each group bus bit gets one repeater per column, and each
+group bus mux or bypass gate whose net spans more than 60 um drives it through a BUFx6f beside it,
+where chains of small repeaters filled spine A above column 1 (run r20). A band
 along spine C, seven rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the
 odd group bus. That bus climbs from its driver to the band at the bit's tile pins in the driver's
 column, over tile 4 or tile 6, runs west along spine C, and comes down to column 0 across tile 3.

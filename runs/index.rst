@@ -219,3 +219,14 @@ period, with placement parasitics unless a record says otherwise.
      - 4,891 (cells)
      - guarded tile RTL on the r10 layout
      - store assertion guard outside synthesis; netlist unchanged, tile SIGNOFF PASS
+   * - `r20 <r20_top_driver_buffers.rst>`_
+     - top
+     - GDS (scratch build)
+     - -112.5 (extracted, after the ECO)
+     - not read
+     - -51.6 (FF)
+     - 1 (after the tree); 14 (after repair)
+     - 2 router violations after 40 iterations
+     - 67,346 (with tiles, repair)
+     - 9df953d with the driver buffers of the next commit
+     - a BUFx6f beside each weak driver of a long net; the top routes in detail, timing open

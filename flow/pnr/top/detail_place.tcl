@@ -143,6 +143,59 @@ foreach net [$block getNets] {
 puts "GROUP BUS: $repeated repeaters"
 global_connect
 
+# DRIVER BUFFERS
+# The group bus muxes and the output stage's bypass gates are x1 gates that
+# drive 60 to 200 um of wire, and repair_design strings two or three small
+# buffers along each such net, most of them in spine A above column 1 (run
+# r18). One BUFx6f beside the driver serves the whole net instead.
+set driver_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [ord::microns_to_dbu 60]} {
+    continue
+  }
+  set name [$net getName]_driver
+  regsub -all {[\\\[\]]} $name {_} name
+  set buffer [odb::dbInst_create $block $driver_buffer $name]
+  set branch [odb::dbNet_create $block ${name}_y]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set box [[$driver getInst] getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[[$driver getInst] getGroup] ne "NULL"} {
+    [[$driver getInst] getGroup] addInst $buffer
+  }
+  incr buffered
+}
+puts "DRIVER BUFFERS: $buffered"
+global_connect
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
