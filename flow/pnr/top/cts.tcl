@@ -33,6 +33,46 @@ clock_tree_synthesis \
   -sink_clustering_buffer BUFx4_ASAP7_75t_L \
   -repair_clock_nets \
   {*}[expr {$placed_view ? "-no_insertion_delay" : ""}]
+
+# LEAF SPANS
+# The tree builder left a few leaf buffers with sinks up to 126 um apart along
+# spine A, and the far sinks of one got their clock 105 ps late at FF after
+# extraction, which failed hold on scan paths beside them (run r20). A sink
+# more than 30 um from its leaf buffer moves to the nearest other leaf buffer.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match clkbuf_leaf_*_clk_regs [$inst getName]] ? $inst : [continue]}
+}]
+set limit [ord::microns_to_dbu 30]
+set moved 0
+foreach leaf $leaves {
+  lassign [center $leaf] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [center [$iterm getInst]] sink_x sink_y
+    if {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) <= $limit} {
+      continue
+    }
+    set nearest {}
+    foreach other $leaves {
+      lassign [center $other] other_x other_y
+      set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+      if {$other ne $leaf && ($nearest eq {} || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $other]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $nearest 1] findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "LEAF SPANS: $moved sinks moved to a nearer leaf buffer"
+
 estimate_parasitics -placement
 detailed_placement
 report_clock_skew -setup

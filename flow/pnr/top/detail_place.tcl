@@ -59,6 +59,51 @@ proc build_fanout_tree {net} {
 }
 set block [ord::get_db_block]
 build_fanout_tree [$block findNet clamp_pass]
+
+# Synthesis gives the group bus and output selects and the bypass flag
+# a tree of 57 to 114 BUFx3 in three or four levels, which took 230 ps from
+# the select register to its muxes (run r18). Such trees are taken apart
+# and built again by location.
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [[$inst findITerm QN] getNet]
+  set buffers {}
+  set loads {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers [$iterm getInst]
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength $loads] <= 256 || [llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  puts "FANOUT TREE: [$inst getName] had [llength $buffers] buffers"
+  build_fanout_tree $root
+}
 set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 build_fanout_tree [[$scan_buffer findITerm Y] getNet]
 global_connect

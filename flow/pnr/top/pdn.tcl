@@ -139,13 +139,18 @@ add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 # A full via stack from an M5 strap to an M8 strap is as tall as the M8
 # strap and cut every M6 track under it, every 2.7 um along the spines, so
-# the stacks keep two cut rows.
-add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2
+# the stacks keep two cut rows. pdngen's V6 cuts in these stacks stand 34 nm
+# apart, where the rules want 45 (1,899 V6.S.1-2-3 markers in run r20), so
+# the cuts keep 80 nm rows and one column.
+add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
 
 # TILE GRID
 # Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving
 # about nine tenths of both layers to the buses that cross the tiles.
-define_pdn_grid -name tile_grid -macro -cells dcc_tile -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# Above and below the tiles the grid keeps out only half a row. pdngen
+# drops any M2 to M5 via that reaches into the full halo, and the outer
+# VSS rails of both spines lie on its edge.
+define_pdn_grid -name tile_grid -macro -cells dcc_tile -voltage_domains CORE -halo [list $halo 0.27]
 add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
 add_pdn_stripe -grid tile_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
 add_pdn_connect -grid tile_grid -layers {M5 M6}

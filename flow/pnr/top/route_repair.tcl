@@ -3,9 +3,10 @@ source [file dirname [info script]]/../checks.tcl
 
 # TIMING REPAIR ON THE GLOBAL ROUTE
 # This session reads the global route after the tree and takes its parasitics from the saved route
-# guides. Slew and capacitance are repaired first, then setup and hold at both corners with the
-# margins of the tree stage. Hold keeps 20 ps, since flat timing across both levels reads hold
-# inside and at the tile a few ps worse than the views.
+# guides. Slew and capacitance are repaired first, then setup and hold at both corners. Setup keeps
+# 40 ps, because the routed top read the odd group bus paths 300 ps worse than this route did (run
+# r20). Hold keeps 20 ps, since flat timing across both levels reads hold inside and at the tile a
+# few ps worse than the views.
 read_db $build_dir/route_global.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -18,7 +19,7 @@ read_constraints_again
 report_corners
 
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 hold_block_inputs 1
 repair_hold 20
 hold_block_inputs 0
