@@ -593,7 +593,11 @@ Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6
 where the global route takes no derating on M6 and M7. After the tree, the global route also takes
 half of M2 and M4 inside spine A, so that wires along the spine run on M6 and the lower layers stay
 with the cells' own wiring (run r18). M8 and M9 carry power only, and the M5 to M8 via stacks in the
-spines keep two cut rows, so M6 runs under the M8 straps.
+spines keep two cut rows, so M6 runs under the M8 straps. Their V6 cuts keep one column at an 80 nm
+row pitch, because the grid generator's 66 nm pitch breaks V6 spacing. The tile grid keeps 0.54 um
+beside the tiles and half a row above and below them, because the outer VSS rails of both spines lie
+on the edge of a full halo, and the grid generator drops every via stack that reaches into it. Those
+rails then read up to 335 mV of drop (run r20).
 
 .. list-table:: Routing cuts (first plan, M7 ends of M6 runs counted)
    :header-rows: 1

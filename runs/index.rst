@@ -230,3 +230,15 @@ period, with placement parasitics unless a record says otherwise.
      - 67,346 (with tiles, repair)
      - 9df953d with the driver buffers of the next commit
      - a BUFx6f beside each weak driver of a long net; the top routes in detail, timing open
+   * - `r21 <r21_top_grid_tree_fixes.rst>`_
+     - top
+     - sign-off (main build)
+     - -63.7 (extracted, after the ECO)
+     - -845
+     - +11.3 (FF)
+     - 11 (after the tree); 8 (after repair)
+     - 2 router violations after 40 iterations; drc passes
+     - 67,342 (with tiles)
+     - f07728b
+     - grid halo, V6 cut pitch, leaf spans, select trees, 40 ps repair margin; 21 sign-off checks
+       pass, setup, slew, IR drop and routing open
