@@ -68,3 +68,54 @@ whose root buffers sit at the centre of their loads. repair_design put three BUF
 the register and them. The group bus then climbs to spine C, runs west along it and comes down
 across tile 3 (177 ps for the last leg) to ``blk_data[444]`` of tile 3. The launching register is
 clocked 530 ps after the edge.
+
+Sign-off
+--------
+
+``make signoff ALLOW_CONGESTION=1`` found the tile's run current and did not repeat it. The top's
+run (``signoff run --record``) ended in SIGNOFF FAIL. The four failed checks failed only because
+their pending rows had nothing left to cover, so the rows are removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r20 (scratch build)
+     - r21
+   * - drc
+     - 1,899 V6.S.1-2-3 markers
+     - pass (185 of the die's 924 windows)
+   * - lvs, gatesim
+     - pass
+     - pass
+   * - clocks
+     - port skew 82.0 ps at 6 ``IN_REG`` pins, clock slew 333 ps at 12 pins
+     - pass
+   * - slack
+     - setup -112.5 ps, hold -51.6 ps (FF)
+     - setup -63.7 ps (39 endpoints, TNS -845 ps), hold met
+   * - electrical
+     - 344 pins over the slew limit at SS
+     - 209 pins, worst 620 ps at ``input465/A``
+   * - ir
+     - VDD 7.63%, VSS 47.83%
+     - VDD 7.79%, VSS 2.90%, VDD_CMP 3.41%
+   * - routing
+     - 2 M2 spacing
+     - 2 M2 spacing
+
+VDD_CMP was judged without the tiles' power in r20, because that scratch build had no tile run to
+read; in r21 each tile counts with its own run's 13.54 mW. The VDD drop is a matter of feed, not of
+wiring. Every VDD rail has its vias, and the same drop analysis with every VDD M9 strap fed directly
+reads 12.8 mV. VDD reaches the top logic only from the spine bumps. Spine C has VDD bumps at x 39
+and 139 um alone, and its east 100 um lies under the notch.
+
+The routing stage's log of this run was overwritten when a later ``make signoff`` without
+``ALLOW_CONGESTION=1`` started the stage again, and that session was stopped before it wrote a
+database. The detailed route's figures above were read from the log while the run was live.
+
+The project's own checks in the same ``make signoff`` passed (clamps 9 of 9, power-off 8 of 8,
+reset 3 and 16, scan shift 2 and 21, SLVT share, utilization, UPF), except flat timing across both
+levels (3 of 10 passed). Flat setup is -148.4 ps at SS on ``res_count[2]`` out of tiles 2 and 6,
+and on ``blk_data`` into tiles 1 and 3, where the top part of the path takes up to 775 ps of its
+540 ps budget. Flat hold is -10.7 ps at FF (r14: -255.6 ps and -90.3 ps).
