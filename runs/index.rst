@@ -242,3 +242,14 @@ period, with placement parasitics unless a record says otherwise.
      - f07728b
      - grid halo, V6 cut pitch, leaf spans, select trees, 40 ps repair margin; 21 sign-off checks
        pass, setup, slew, IR drop and routing open
+   * - `r22 <r22_top_register_driver_buffers.rst>`_
+     - top
+     - GDS (scratch build, no sign-off)
+     - -52.5 (extracted, after the ECO)
+     - not read
+     - +1.2 (FF)
+     - 15 (after the tree); 13 (after repair)
+     - 0 router violations
+     - not read
+     - 1c1721f with the register driver buffers of the next commit
+     - x1 registers get a driver buffer too; clean detailed route, setup -52.5 ps, slew worse

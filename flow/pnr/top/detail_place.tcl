@@ -192,7 +192,9 @@ global_connect
 # The group bus muxes and the output stage's bypass gates are x1 gates that
 # drive 60 to 200 um of wire, and repair_design strings two or three small
 # buffers along each such net, most of them in spine A above column 1 (run
-# r18). One BUFx6f beside the driver serves the whole net instead.
+# r18). One BUFx6f beside the driver serves the whole net instead. Registers
+# count too, since a select register drives its tree's root buffers at the
+# centre of their loads, and three BUFx4f before them took 120 ps (run r21).
 set driver_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set buffered 0
 foreach net [$block getNets] {
@@ -204,7 +206,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver_master [[$driver getInst] getMaster]
-  if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
+  if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV|SDFH|DFFH)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
     continue
   }
   set xs {}
