@@ -16,7 +16,8 @@ each weak driver of a long net, its detailed route converges to two violations i
 (runs r20 and r21). In its last sign-off run (r21) the top passes 21 checks, among them drc, lvs,
 clocks, hold and gate-level simulation. Four stay open: setup (-63.7 ps at SS on 39 endpoints),
 slew (209 pins), the static drop on VDD (7.8% against 1.9%) and the two router violations. They
-stand in `signoff/pending`.
+stand in `signoff/pending`. A scratch build with driver buffers for registers as well routed with
+no violation and read -52.5 ps of setup after its ECO (run r22), but it has no sign-off run yet.
 
 ## Targets and results
 
