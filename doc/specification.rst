@@ -571,15 +571,21 @@ where chains of small repeaters filled spine A above column 1 (run r20). A band
 along spine C, seven rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the
 odd group bus. That bus climbs from its driver to the band at the bit's tile pins in the driver's
 column, over tile 4 or tile 6, runs west along spine C, and comes down to column 0 across tile 3.
+In each column, the bit's loads in spine A (tiles 1 and 3 and the output stage) hang on a BUFx4f of
+their own in spine A below the band repeater. Driven from the band, their far ends saw over 400 ps of
+slew, and one output stage gate took 230 ps on the worst path (run r22).
 Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. Output
 pins sit on the south edge under column 0 and the west 60% of column 1, bits ``k`` and ``k + 512``
 side by side, in the order of the tile's result pins. Ring, test and power-control pins sit on the
 north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the notch corner.
 
-The block input nets run up to about 230 um from the notch edges to their port buffers beside
-``IN_REG``. The placement and tree stages may repeat them for slew, and those repeaters land in the
-spine C band where the nets cross it. Hold on these inputs is repaired after the port buffer, in
-spine A, because hold buffers at the pin end packed the band below the notch to 96% (run r13).
+The block input nets run up to about 270 um from the notch edges to their port buffers beside
+``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
+port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). Hold on these inputs is
+repaired after the port buffer, in spine A, because hold buffers at the pin end packed the band below
+the notch to 96% (run r13). Cells that the placement stage adds join the fence of the
+spine C band or the control strip when they lie nearer to it than to spine A, since the legalizer
+otherwise carries them into spine A, up to 91 um from their loads (run r22).
 
 The first floorplan put the output stage above column 1 and the column 1/2 channel and every
 ``IN_REG`` bit above column 2, at its tile pins. Spine A there then held the output stage, the input
@@ -671,6 +677,11 @@ The tile has the func and shift modes. Setup uncertainty is 30 ps and hold uncer
 budgets are 380 ps on ``in_valid`` and ``in_data``, 520 ps on ``in_ready`` and the ``out_*`` ports, and
 2.2 ns on the ring ports, ``ring_rst_n`` included. ``clk`` and ``ring_clk`` are asynchronous, and the
 only paths between them are the level synchronizers.
+
+The input stage's select registers take ``clk`` from the net ahead of their leaf buffer, one buffer
+earlier than the other registers, because they start the top's longest paths, through the group bus
+to the tiles and the output stage, and their own inputs have over 230 ps of setup slack (runs r22 and
+r23).
 
 
 Partition timing budgets

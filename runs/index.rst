@@ -253,3 +253,15 @@ period, with placement parasitics unless a record says otherwise.
      - not read
      - 1c1721f with the register driver buffers of the next commit
      - x1 registers get a driver buffer too; clean detailed route, setup -52.5 ps, slew worse
+   * - `r23 <r23_top_input_repeaters.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -25.9 (extracted, after the ECO)
+     - -29.5
+     - +12.0 (FF)
+     - 12 (after the tree); 8 (after repair)
+     - 1 router violation; drc passes
+     - 67,393 (with tiles)
+     - the commit that adds this record
+     - input repeaters, spine A repeaters of the odd bus, fence members, early select registers; 25
+       sign-off checks pass, setup -25.9 ps, 76 slew pins, IR drop and one routing violation open

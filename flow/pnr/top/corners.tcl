@@ -68,11 +68,18 @@ proc adjust_spine_a_layers {} {
 # There 1,164 of them packed the band to 96%, and 647 of the global route's 1,561 overflow lay at its
 # west end (run r13). These nets are therefore held during hold repair only, which then buffers after
 # the port buffer, in spine A beside IN_REG. Held for every repair, they kept no repeater for slew
-# either, and 276 port buffers missed the slew limit (run r14).
+# either, and 276 port buffers missed the slew limit (run r14). The net after a block input repeater
+# in the band is held as well.
 proc hold_block_inputs {held} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match in_data* [$bterm getName]] || [$bterm getName] eq "in_valid"} {
-      [$bterm getNet] setDoNotTouch $held
+      set net [$bterm getNet]
+      $net setDoNotTouch $held
+      foreach iterm [$net getITerms] {
+        if {[string match *_repeater [[$iterm getInst] getName]]} {
+          [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch $held
+        }
+      }
     }
   }
 }

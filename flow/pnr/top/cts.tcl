@@ -73,6 +73,25 @@ foreach leaf $leaves {
 }
 puts "LEAF SPANS: $moved sinks moved to a nearer leaf buffer"
 
+# SELECT REGISTERS
+# The input stage's select registers start the top's longest paths, through
+# their fanout trees, the group bus and the output stage, and their leaf
+# buffers clocked them 86 ps after the output stage's registers (run r22).
+# Each is clocked from the net ahead of its leaf buffer, one buffer earlier.
+# Their own inputs had over 230 ps of setup slack in that run.
+set early 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_input.beat*_select*} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  incr early
+}
+puts "SELECT REGISTERS: $early clocked one tree level earlier"
+
 estimate_parasitics -placement
 detailed_placement
 report_clock_skew -setup

@@ -9,6 +9,55 @@ source $platform_dir/setRC.tcl
 # layers, which put a repeater every few tens of um on the buses.
 set_wire_rc -signal -layer M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set block [ord::get_db_block]
+set placed_cells [lmap inst [$block getInsts] {$inst getName}]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# FENCE MEMBERS
+# Cells added in this stage belong to no group, and the legalizer keeps them
+# out of the fenced spine C band and control strip however near they lie. A
+# leaf buffer of the clamp enable tree among tile 5's clamps thus ended 91 um
+# away in spine A (run r22). A new cell that lies nearer a fence than spine A
+# joins the fence's group.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set areas {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  }
+  set spine_a [lmap row [$block getRows] {expr {[string match spine_a_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  lappend areas [list [tcl::mathfunc::min {*}[lmap box $spine_a {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $spine_a {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $spine_a {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $spine_a {$box yMax}]] NULL]
+  set known {}
+  foreach name $::placed_cells {
+    dict set known $name 1
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [center $inst] x y
+    set nearest {}
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2 group
+      set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $group]
+      }
+    }
+    if {[lindex $nearest 1] ne "NULL"} {
+      [lindex $nearest 1] addInst $inst
+      incr joined
+    }
+  }
+  puts "FENCE MEMBERS: $joined new cells joined a fence"
+}
 
 # FANOUT TREES
 # repair_design buffers a net along its Steiner tree. The clamp enable and
@@ -57,7 +106,6 @@ proc build_fanout_tree {net} {
   }
   puts "FANOUT TREE: [$net getName] in $level levels"
 }
-set block [ord::get_db_block]
 build_fanout_tree [$block findNet clamp_pass]
 
 # Synthesis gives the group bus and output selects and the bypass flag
@@ -128,6 +176,15 @@ proc middle_row_y {prefix} {
 # 93 um2 of spine A, and as BUFx6f 52 um2 (run r16).
 set repeaters [list [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y spine_a] NULL \
   [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y spine_c_band] [$block findGroup spine_c_band]]
+# The odd bus's loads in spine A (tiles 1 and 3 and the output stage) hang
+# on a repeater of their own in spine A below the band repeater. Driven
+# from the band, 90 um above, their far ends saw over 400 ps of slew, and
+# an output stage gate took 230 ps on the worst path (run r22).
+set down_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set spine_a_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {
+  expr {[string match spine_a_* [$row getName]] ? [[$row getBBox] yMax] : [continue]}
+}]]
+set spine_a_top [expr {$spine_a_top + [ord::microns_to_dbu 5]}]
 set column_tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
@@ -172,14 +229,36 @@ foreach net [$block getNets] {
     set branch [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $branch
-    foreach iterm [expr {[dict exists $loads $column] ? [dict get $loads $column] : {}}] {
+    set column_loads [expr {[dict exists $loads $column] ? [dict get $loads $column] : {}}]
+    set spine_a_loads {}
+    foreach iterm $column_loads {
       $iterm disconnect
-      $iterm connect $branch
+      if {$band ne "NULL" && [[$iterm getBBox] yMax] < $spine_a_top} {
+        lappend spine_a_loads $iterm
+      } else {
+        $iterm connect $branch
+      }
     }
     $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$repeater getWidth]) / 2}] $repeater_y
     $buffer setPlacementStatus PLACED
     if {$band ne "NULL"} {
       $band addInst $buffer
+    }
+    if {[llength $spine_a_loads]} {
+      set down [odb::dbInst_create $block $down_repeater ${name}_spine_a]
+      set down_branch [odb::dbNet_create $block ${name}_spine_a_y]
+      [$down findITerm A] connect $branch
+      [$down findITerm Y] connect $down_branch
+      set xs {}
+      foreach iterm $spine_a_loads {
+        $iterm connect $down_branch
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      $down setLocation [expr {$x - [$down_repeater getWidth] / 2}] [middle_row_y spine_a]
+      $down setPlacementStatus PLACED
+      incr repeated
     }
     set feed $branch
     incr repeated
@@ -243,6 +322,49 @@ foreach net [$block getNets] {
 puts "DRIVER BUFFERS: $buffered"
 global_connect
 
+# BLOCK INPUT REPEATERS
+# A block input's port buffer sits beside its IN_REG bit, up to 270 um from
+# the notch pin, and the port's driving cell then gave up to 670 ps of slew
+# at it (run r22). Ports more than 150 um from their buffer get a repeater
+# where the net crosses the spine C band. Hold stays with the port buffer in
+# spine A, so hold repair leaves the repeater's net alone as well.
+set band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
+set band_group [$block findGroup spine_c_band]
+set input_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set input_repeated 0
+foreach bterm [$block getBTerms] {
+  if {![string match in_data* [$bterm getName]] && [$bterm getName] ne "in_valid"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [center $port_buffer] buffer_x buffer_y
+  if {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) <= [ord::microns_to_dbu 150]} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [$input_repeater getWidth])}]
+  set name [$port_buffer getName]_repeater
+  set buffer [odb::dbInst_create $block $input_repeater $name]
+  set branch [odb::dbNet_create $block ${name}_y]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x [middle_row_y spine_c_band]
+  $buffer setPlacementStatus PLACED
+  $band_group addInst $buffer
+  incr input_repeated
+}
+puts "BLOCK INPUT REPEATERS: $input_repeated"
+global_connect
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -251,6 +373,7 @@ global_connect
 # LEGALIZATION
 # Port buffers of the notch and north edges start far from any row, since
 # the channels have none, so the legalizer may move a cell across the die.
+join_fences
 detailed_placement -max_displacement {400 400}
 
 # TIMING REPAIR
@@ -262,6 +385,7 @@ repair_design
 # don't-touch, so both moves are left out.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 global_connect
+join_fences
 detailed_placement
 optimize_mirroring
 
