@@ -581,9 +581,10 @@ north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the not
 
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
-port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). Hold on these inputs is
-repaired after the port buffer, in spine A, because hold buffers at the pin end packed the band below
-the notch to 96% (run r13). Cells that the placement stage adds join the fence of the
+port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The ring and scan
+inputs of the north edge, which run about 180 um down to spine A, get the same repeater (run r25). Hold on these
+inputs is repaired after the port buffer, in spine A, because hold buffers at the pin end packed the
+band below the notch to 96% (run r13). Cells that the placement stage adds join the fence of the
 spine C band or the control strip when they lie nearer to it than to spine A, since the legalizer
 otherwise carries them into spine A, up to 91 um from their loads (run r22).
 
@@ -604,6 +605,17 @@ row pitch, because the grid generator's 66 nm pitch breaks V6 spacing. The tile 
 beside the tiles and half a row above and below them, because the outer VSS rails of both spines lie
 on the edge of a full halo, and the grid generator drops every via stack that reaches into it. Those
 rails then read up to 335 mV of drop (run r20).
+
+M8 and M9 straps are 1.4 um wide at a 4.8 um pitch, which keeps the 1.0 um gap that the technology
+LEF asks beside shapes wider than 1.0 um. Spine A carries seven M8 straps, four VDD and three VSS, and
+the spine C band a 0.696 um VDD and VSS pair on its rows. M5 stripes of each rail stand every 2.7 um in
+the spines and the control strip, and the channels keep their M5 for signals. The tile grid's M6
+stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
+and VSS on the other, except under the notch, where the two swap so that VSS sites lie above and
+below the east end of spine A. Over top logic every third column carries VSS and the others VDD,
+which gives 7 VDD, 11 VSS and 8 VDD_CMP sites. Every M9 strap under a pad takes the pad's net, so
+that a bump feeds about seven straps. The east end of spine C lies under the notch and has no site,
+so over tile 6 the power straps outside its VDD_CMP pad carry VDD up from spine A (run r24).
 
 .. list-table:: Routing cuts (first plan, M7 ends of M6 runs counted)
    :header-rows: 1

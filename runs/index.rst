@@ -265,3 +265,39 @@ period, with placement parasitics unless a record says otherwise.
      - the commit that adds this record
      - input repeaters, spine A repeaters of the odd bus, fence members, early select registers; 25
        sign-off checks pass, setup -25.9 ps, 76 slew pins, IR drop and one routing violation open
+   * - `r24 <r24_top_dense_power_plan.rst>`_
+     - top
+     - sign-off (scratch build)
+     - +0.7 (extracted, after the ECO)
+     - 0
+     - +14.7 (FF)
+     - 7 (after the tree); 14 (after repair)
+     - 1 router violation; drc fails (V8.AUX.1)
+     - 67,406 (with tiles)
+     - cfa7ea6 (branch dense-power-plan)
+     - denser power plan; setup and hold met, IR drop 2.30% VDD, 3.24% VSS, 2.05% VDD_CMP, 140 slew
+       pins
+   * - `r25 <r25_top_dense_plan_fixes.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -25.0 (extracted, after the ECO)
+     - -25.0
+     - +16.8 (FF)
+     - 9 (after the tree); 15 (after repair)
+     - 0 router violations; drc fails (V8.AUX.1)
+     - 67,401 (with tiles)
+     - 248d655 (branch dense-power-plan)
+     - reset synchronizer driver buffer, north edge input repeaters; clean route, setup misses only
+       on in_ready, port skew 0.4 ps over, IR drop 2.29% VDD, 3.61% VSS, 2.05% VDD_CMP
+   * - `r27 <r27_top_sliver_vias_spread_repeaters.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -58.8 (extracted, after the ECO)
+     - -210.1
+     - +14.3 (FF)
+     - 39 (after the tree); 14 (after repair)
+     - 1 router violation; drc passes
+     - 67,402 (with tiles)
+     - 877d1b5 (branch dense-power-plan)
+     - sliver vias removed, input repeaters spread; IR drop 2.28% VDD, 2.39% VSS, setup worse, so the
+       main flow keeps r25's repeaters

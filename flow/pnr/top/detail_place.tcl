@@ -274,6 +274,8 @@ global_connect
 # r18). One BUFx6f beside the driver serves the whole net instead. Registers
 # count too, since a select register drives its tree's root buffers at the
 # centre of their loads, and three BUFx4f before them took 120 ps (run r21).
+# So does the reset synchronizer, whose x1 output took 134 ps on the worst
+# path to in_ready (run r23).
 set driver_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set buffered 0
 foreach net [$block getNets] {
@@ -285,7 +287,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver_master [[$driver getInst] getMaster]
-  if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV|SDFH|DFFH)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
+  if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV|SDFH|DFFH|DFFASRHQN)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
     continue
   }
   set xs {}
@@ -322,18 +324,19 @@ foreach net [$block getNets] {
 puts "DRIVER BUFFERS: $buffered"
 global_connect
 
-# BLOCK INPUT REPEATERS
+# INPUT REPEATERS
 # A block input's port buffer sits beside its IN_REG bit, up to 270 um from
 # the notch pin, and the port's driving cell then gave up to 670 ps of slew
 # at it (run r22). Ports more than 150 um from their buffer get a repeater
-# where the net crosses the spine C band. Hold stays with the port buffer in
-# spine A, so hold repair leaves the repeater's net alone as well.
+# where the net crosses the spine C band, the ring and scan inputs of the
+# north edge as well (run r23). Hold on the block inputs stays with the port
+# buffer in spine A, so hold repair leaves the repeater's net alone as well.
 set band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
 set band_group [$block findGroup spine_c_band]
 set input_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set input_repeated 0
 foreach bterm [$block getBTerms] {
-  if {![string match in_data* [$bterm getName]] && [$bterm getName] ne "in_valid"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
     continue
   }
   set net [$bterm getNet]
@@ -362,7 +365,7 @@ foreach bterm [$block getBTerms] {
   $band_group addInst $buffer
   incr input_repeated
 }
-puts "BLOCK INPUT REPEATERS: $input_repeated"
+puts "INPUT REPEATERS: $input_repeated"
 global_connect
 
 # ELECTRICAL REPAIR

@@ -70,102 +70,14 @@ proc in_notch {x1 y1 x2 y2} {
   return [expr {$x2 > $::notch_x && $y2 > $::notch_y}]
 }
 
-# M8 AND M9 MESH
-# Drawn as shapes, since pdngen leaves a gap between a macro grid and the
-# core grid, and VSS must run through. VSS straps are continuous. Power
-# straps are VDD_CMP over the tile rows and VDD over the spines and the
-# control strip. Each channel carries one VDD strap, which joins spine C
-# and the control strip to spine A, and one VDD_CMP strap, which joins the
-# tile rows into one VDD_CMP mesh.
-set strap_width 1.6
-set strap_pitch 4.8
-foreach net {VDD VDD_CMP VSS} {
-  set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
-}
-proc strap {net layer x1 y1 x2 y2} {
-  odb::dbSBox_create $::swire($net) [$::tech findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
-}
-proc strap_starts {low high} {
-  set pairs [expr {int(($high - $low + $::strap_pitch / 2 - $::strap_width) / $::strap_pitch)}]
-  set first [expr {($low + $high - $pairs * $::strap_pitch + $::strap_pitch / 2 - $::strap_width) / 2}]
-  return [lmap i [lsearch -all [lrepeat $pairs x] x] {expr {$first + $i * $::strap_pitch}}]
-}
-proc on_grid {value} {
-  return [expr {round($value / 0.004) * 0.004}]
-}
-
-foreach band $across {
-  lassign $band kind y1 y2
-  set net [expr {$kind eq "top" ? "VDD" : "VDD_CMP"}]
-  foreach start [strap_starts $y1 $y2] {
-    set vss_y [on_grid $start]
-    set power_y [on_grid [expr {$start + $strap_pitch / 2}]]
-    set right [expr {[in_notch 0 $vss_y $die_width [expr {$power_y + $strap_width}]] ? $notch_x - $halo : $die_width}]
-    strap VSS M8 0 $vss_y $right [expr {$vss_y + $strap_width}]
-    strap $net M8 0 $power_y $right [expr {$power_y + $strap_width}]
-  }
-}
-
-foreach zone $up {
-  lassign $zone kind x1 x2
-  set index 0
-  foreach start [strap_starts $x1 $x2] {
-    set vss_x [on_grid $start]
-    set power_x [on_grid [expr {$start + $strap_pitch / 2}]]
-    set top [expr {[in_notch $vss_x 0 [expr {$power_x + $strap_width}] $die_height] ? $notch_y - $halo : $die_height}]
-    strap VSS M9 $vss_x 0 [expr {$vss_x + $strap_width}] $top
-    if {$kind eq "top"} {
-      strap [expr {$index % 2 ? "VDD_CMP" : "VDD"}] M9 $power_x 0 [expr {$power_x + $strap_width}] $top
-      incr index
-      continue
-    }
-    foreach band $across {
-      lassign $band band_kind y1 y2
-      if {$y2 > $top} {
-        continue
-      }
-      set net [expr {[over_tile $power_x $y1 [expr {$power_x + $strap_width}] $y2] ? "VDD_CMP" : "VDD"}]
-      strap $net M9 $power_x $y1 [expr {$power_x + $strap_width}] $y2
-    }
-  }
-}
-
-# TOP CELL GRID
-define_pdn_grid -name top_grid -voltage_domains CORE
-add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
-add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M5}
-# A full via stack from an M5 strap to an M8 strap is as tall as the M8
-# strap and cut every M6 track under it, every 2.7 um along the spines, so
-# the stacks keep two cut rows. pdngen's V6 cuts in these stacks stand 34 nm
-# apart, where the rules want 45 (1,899 V6.S.1-2-3 markers in run r20), so
-# the cuts keep 80 nm rows and one column.
-add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
-
-# TILE GRID
-# Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving
-# about nine tenths of both layers to the buses that cross the tiles.
-# Above and below the tiles the grid keeps out only half a row. pdngen
-# drops any M2 to M5 via that reaches into the full halo, and the outer
-# VSS rails of both spines lie on its edge.
-define_pdn_grid -name tile_grid -macro -cells dcc_tile -voltage_domains CORE -halo [list $halo 0.27]
-add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
-add_pdn_stripe -grid tile_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
-add_pdn_connect -grid tile_grid -layers {M5 M6}
-add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid tile_grid -layers {M7 M8}
-
-define_pdn_grid -name mesh -existing
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
-pdngen
-
 # BUMP MAP
 # Bumps sit on a 50 um grid with one row on the centreline of spine A. The
 # column offset is the one that puts two columns of pads over every tile
-# with the widest margin to the tile edges. A pad over a tile carries VDD_CMP or VSS, any other
-# VDD or VSS, in a checkerboard.
+# with the widest margin to the tile edges. A pad over a tile carries VDD_CMP
+# on the site nearest the tile's centre and VSS on the other. The tiles
+# under the notch swap the two, so that VSS sites lie above and below the
+# east end of spine A. Over top logic every third column carries VSS and
+# the others VDD, because VSS also draws on the tiles' sites.
 set bump_pitch 50.0
 set pad 16.0
 set spine_a [lsearch -inline -index 0 $across top]
@@ -219,14 +131,20 @@ if {$best_margin < 0} {
 }
 puts [format "BUMPS: rows from y %.3f, columns from x %.3f, pads at least %.2f um inside their tiles" $bump_y0 $bump_x0 $best_margin]
 
+set sites [bump_sites $bump_x0]
 set bumps {}
-foreach site [bump_sites $bump_x0] {
+foreach site $sites {
   lassign $site i j x y tile
-  set even [expr {($i + $j) % 2 == 0}]
   if {[llength $tile]} {
-    set net [expr {$even ? "VDD_CMP" : "VSS"}]
+    lassign $tile margin box
+    set widest [tcl::mathfunc::max {*}[lmap other $sites {expr {[lindex $other 4 1] eq $box ? [lindex $other 4 0] : [continue]}}]]
+    set central [expr {$margin == $widest}]
+    if {[lindex $box 2] > $notch_x} {
+      set central [expr {!$central}]
+    }
+    set net [expr {$central ? "VDD_CMP" : "VSS"}]
   } else {
-    set net [expr {$even ? "VDD" : "VSS"}]
+    set net [expr {$i % 3 == 1 ? "VSS" : "VDD"}]
   }
   lappend bumps [list $net $x $y [lindex $tile 1]]
 }
@@ -237,6 +155,237 @@ foreach box $tile_boxes {
     }
   }
 }
+
+# M8 AND M9 MESH
+# Drawn as shapes, since pdngen leaves a gap between a macro grid and the
+# core grid, and VSS must run through. VSS straps run through except under
+# the pads of other nets. Power straps are VDD_CMP over the tile rows and
+# VDD over the spines and the control strip. Each channel carries one VDD
+# strap, which joins spine C and the control strip to spine A, and one
+# VDD_CMP strap, which joins the tile rows into one VDD_CMP mesh. Straps of
+# 1.4 um at 4.8 um pitch keep the 1.0 um spacing that the technology LEF
+# asks beside shapes wider than 1.0 um.
+set strap_width 1.4
+set strap_pitch 4.8
+foreach net {VDD VDD_CMP VSS} {
+  set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+proc strap {net layer x1 y1 x2 y2} {
+  odb::dbSBox_create $::swire($net) [$::tech findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+}
+# Under a pad every M9 strap takes the pad's net, so that each bump feeds
+# about seven straps instead of three. A strap of another net stops 1.0 um
+# short of the pad and leaves out stubs shorter than one pitch.
+proc m9_strap {net x1 y1 x2 y2} {
+  set pieces {}
+  foreach bump $::bumps {
+    lassign $bump bump_net bump_x bump_y
+    if {$bump_net eq $net || abs($bump_x - ($x1 + $x2) / 2) > $::pad / 2} {
+      continue
+    }
+    set band_low 0
+    set band_high 0
+    set nearest 1e9
+    foreach band $::across {
+      lassign $band kind low high
+      set distance [expr {$bump_y < $low ? $low - $bump_y : ($bump_y > $high ? $bump_y - $high : 0)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set band_low $low
+        set band_high $high
+      }
+    }
+    set low [expr {max($y1, $band_low, $bump_y - $::pad / 2)}]
+    set high [expr {min($y2, $band_high, $bump_y + $::pad / 2)}]
+    if {$high - $low > 2.0} {
+      lappend pieces [list $low $high $bump_net]
+    }
+  }
+  set y $y1
+  foreach piece [lsort -real -index 0 $pieces] {
+    lassign $piece low high piece_net
+    if {$low - 1.0 - $y > $::strap_pitch} {
+      strap $net M9 $x1 $y $x2 [expr {$low - 1.0}]
+    }
+    strap $piece_net M9 $x1 $low $x2 $high
+    set y [expr {$high + 1.0}]
+  }
+  if {$y2 - $y > $::strap_pitch} {
+    strap $net M9 $x1 $y $x2 $y2
+  }
+}
+proc strap_starts {low high} {
+  set pairs [expr {int(($high - $low + $::strap_pitch / 2 - $::strap_width) / $::strap_pitch)}]
+  set first [on_grid [expr {($low + $high - $pairs * $::strap_pitch + $::strap_pitch / 2 - $::strap_width) / 2}]]
+  return [lmap i [lsearch -all [lrepeat $pairs x] x] {expr {$first + $i * $::strap_pitch}}]
+}
+proc on_grid {value} {
+  return [expr {round($value / 0.004) * 0.004}]
+}
+
+foreach band $across {
+  lassign $band kind y1 y2
+  set net [expr {$kind eq "top" ? "VDD" : "VDD_CMP"}]
+  set row_low $y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] >= $y1 - 0.001 && [um [$box yMax]] <= $y2 + 0.001} {
+      set row_low [expr {min($row_low, [um [$box yMin]])}]
+    }
+  }
+
+  # Spine C band: its rows fill only the top of the spine, so a pair of
+  # narrow straps, each under 1.0 um and 0.5 um apart, lies on the rows and
+  # the rest of the spine takes straps at 1.0 um spacing.
+  if {$kind eq "top" && $row_low > $y1 + $strap_pitch} {
+    set narrow [expr {min(floor(($y2 - $row_low - 0.5) / 2 / 0.004) * 0.004, 0.96)}]
+    set power_y [on_grid [expr {$y2 - 2 * $narrow - 0.5}]]
+    set vss_y [on_grid [expr {$y2 - $narrow}]]
+    strap VDD M8 0 $power_y $die_width [expr {$power_y + $narrow}]
+    strap VSS M8 0 $vss_y $die_width [expr {$vss_y + $narrow}]
+    set y [expr {$power_y - 1.0}]
+    set net VDD
+    while {$y - $strap_width >= $y1} {
+      set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+      set strap_y [on_grid [expr {$y - $strap_width}]]
+      strap $net M8 0 $strap_y $die_width [expr {$strap_y + $strap_width}]
+      set y [expr {$strap_y - 1.0}]
+    }
+    continue
+  }
+
+  # Spine A: VSS also reaches it down the M9 straps from the tiles' sites,
+  # so four of its seven straps carry VDD along the spine.
+  if {$kind eq "top" && $y2 - $y1 > 3 * $strap_pitch} {
+    set nets {VSS VDD VDD VSS VDD VDD VSS}
+    set gap [expr {($y2 - $y1 - [llength $nets] * $strap_width) / ([llength $nets] - 1)}]
+    set y $y1
+    foreach net $nets {
+      set strap_y [on_grid $y]
+      strap $net M8 0 $strap_y $die_width [expr {$strap_y + $strap_width}]
+      set y [expr {$y + $strap_width + $gap}]
+    }
+    continue
+  }
+  foreach start [strap_starts $y1 $y2] {
+    set vss_y [on_grid $start]
+    set power_y [on_grid [expr {$vss_y + $strap_pitch / 2}]]
+    set right [expr {[in_notch 0 $vss_y $die_width [expr {$power_y + $strap_width}]] ? $notch_x - $halo : $die_width}]
+    strap VSS M8 0 $vss_y $right [expr {$vss_y + $strap_width}]
+    strap $net M8 0 $power_y $right [expr {$power_y + $strap_width}]
+  }
+}
+
+foreach zone $up {
+  lassign $zone kind x1 x2
+  set index 0
+  foreach start [strap_starts $x1 $x2] {
+    set vss_x [on_grid $start]
+    set power_x [on_grid [expr {$vss_x + $strap_pitch / 2}]]
+    set top [expr {[in_notch $vss_x 0 [expr {$power_x + $strap_width}] $die_height] ? $notch_y - $halo : $die_height}]
+    m9_strap VSS $vss_x 0 [expr {$vss_x + $strap_width}] $top
+    if {$kind eq "top"} {
+      m9_strap [expr {$index % 2 ? "VDD_CMP" : "VDD"}] $power_x 0 [expr {$power_x + $strap_width}] $top
+      incr index
+      continue
+    }
+    incr index
+    foreach band $across {
+      lassign $band band_kind y1 y2
+      if {$y2 > $top} {
+        continue
+      }
+      set net [expr {[over_tile $power_x $y1 [expr {$power_x + $strap_width}] $y2] ? "VDD_CMP" : "VDD"}]
+      # The east end of spine C lies under the notch and has no site. Over
+      # the tile below it, every power strap outside the VDD_CMP pads is a
+      # VDD feed from spine A, joined to both spines' pieces.
+      if {$net eq "VDD_CMP" && $power_x > $notch_x - $halo && $y2 < $notch_y && $y2 > $notch_y - $tile_height - 12} {
+        set pads [lmap bump $bumps {expr {[lindex $bump 0] eq "VDD_CMP" && abs([lindex $bump 1] - $power_x - $strap_width / 2) <= $pad / 2 ? 1 : [continue]}}]
+        if {[llength $pads] == 0} {
+          strap VDD M9 $power_x [expr {$y1 - $halo}] [expr {$power_x + $strap_width}] [expr {$y2 + $halo}]
+          continue
+        }
+      }
+      m9_strap $net $power_x $y1 [expr {$power_x + $strap_width}] $y2
+    }
+  }
+}
+
+# TOP CELL GRID
+define_pdn_grid -name top_grid -voltage_domains CORE
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins -nets {VDD VSS}
+# Each M2 to M5 stack on an 18 nm rail has one cut per level, so the M5
+# stripes of each net stand 2.7 um apart to share the rail current.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5 -nets {VDD VSS}
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+# A full via stack from an M5 strap to an M8 strap is as tall as the M8
+# strap and cut every M6 track under it, every 2.7 um along the spines, so
+# the stacks keep two cut rows. pdngen's V6 cuts in these stacks stand 34 nm
+# apart, where the rules want 45 (1,899 V6.S.1-2-3 markers in run r20), so
+# the cuts keep 80 nm rows and one column.
+add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
+
+# TILE GRID
+# Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving
+# about six sevenths of M6 and nine tenths of M7 to the buses that cross
+# the tiles. The M6 pitch sets most of the VDD_CMP drop from the mesh to
+# the tiles' pins.
+# Above and below the tiles the grid keeps out only half a row. pdngen
+# drops any M2 to M5 via that reaches into the full halo, and the outer
+# VSS rails of both spines lie on its edge.
+define_pdn_grid -name tile_grid -macro -cells dcc_tile -voltage_domains CORE -halo [list $halo 0.27]
+add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7 -nets {VDD_CMP VSS}
+add_pdn_stripe -grid tile_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7 -nets {VDD_CMP VSS}
+add_pdn_connect -grid tile_grid -layers {M5 M6}
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile_grid -layers {M7 M8}
+
+define_pdn_grid -name mesh -existing
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# The channels hold no rows, so their M5 stays free for the signals that
+# climb between the spines. Obstructions keep the M5 stripes out of them
+# while pdngen runs.
+set channel_blocks {}
+foreach zone $up {
+  lassign $zone kind x1 x2
+  if {$kind ne "top"} {
+    continue
+  }
+  foreach band $across {
+    lassign $band band_kind y1 y2
+    if {$band_kind eq "tiles"} {
+      lappend channel_blocks [odb::dbObstruction_create $block [$tech findLayer M5] \
+        [dbu [expr {$x1 - $halo}]] [dbu [expr {$y1 - $halo}]] [dbu [expr {$x2 + $halo}]] [dbu [expr {$y2 + $halo}]]]
+    }
+  }
+}
+pdngen
+foreach obstruction $channel_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Where a pad's M9 piece only grazes an M8 strap of its net, pdngen still
+# puts a via array there, one cut row 32 nm tall whose cuts stick out of the
+# metal (V8.AUX.1, run r24). Such slivers are removed. The piece keeps the
+# full vias on the other straps under the pad.
+set slivers 0
+foreach net {VDD VDD_CMP VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      if {[string match via8_9_* [[$box getBlockVia] getName]] && min([$box getDX], [$box getDY]) < [dbu 0.1]} {
+        odb::dbSBox_destroy $box
+        incr slivers
+      }
+    }
+  }
+}
+puts "GRID: $slivers sliver vias between M8 and M9 removed"
 
 # FEED POINTS AND SUPPLY PINS
 # Each bump feeds every M9 strap of its net under its pad. Those strap

@@ -7,17 +7,16 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level with the router's last two markers, run r21](runs/img/r21_top_routed.png)
+![Routed top level, run r25](runs/img/r25_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12 and
-r14). The top is not yet. Its floorplan is accepted (run r16), and since one buffer sits beside
-each weak driver of a long net, its detailed route converges to two violations in 40 iterations
-(runs r20 and r21). In its last sign-off run (r21) the top passes 21 checks, among them drc, lvs,
-clocks, hold and gate-level simulation. Four stay open: setup (-63.7 ps at SS on 39 endpoints),
-slew (209 pins), the static drop on VDD (7.8% against 1.9%) and the two router violations. They
-stand in `signoff/pending`. A scratch build with driver buffers for registers as well routed with
-no violation and read -52.5 ps of setup after its ECO (run r22), but it has no sign-off run yet.
+r14). The top is not yet. Its floorplan is accepted (run r16). In its last sign-off run (r25) the
+detailed route ends with no violation, and every endpoint but `in_ready` (-25.0 ps at SS) meets
+setup and hold. The power plan of that run brings the static drop from 8.3% to 2.3% on VDD, 3.6% on
+VSS and 2.1% on VDD_CMP, against 1.9%. Still open are that drop, 149 pins over the slew limit, a
+port skew 0.4 ps over its limit, and a via rule of the power grid, which the grid stage now mends.
+They stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,17 +24,17 @@ no violation and read -52.5 ps of setup after its ECO (run r22), but it has no s
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -63.7 ps setup (SS, 39 endpoints) and +11.3 ps hold (FF) after extraction and the ECO | r10, r21 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -25.0 ps setup on `in_ready` alone (SS) and +16.8 ps hold (FF) after extraction and the ECO | r10, r25 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 48.6%, spine C band 54.4%, control strip 55.8% (placed) | r21 |
+| Top-logic utilization | 56% | spine A 49.4%, spine C band 63.8%, control strip 80.9% (placed) | own utilization check, r25 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 6.7% of the routed top's own cells, 0.8% of both levels | own SLVT count, r21 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 7.79%, VSS 2.90%, VDD_CMP 3.41% | r10, r21 |
-| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r21 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r21 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL with setup, slew, IR drop and routing open | r10, r19, r21 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 2.5% of the routed top's own cells, 0.4% of both levels | own SLVT count, r25 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.29%, VSS 3.61%, VDD_CMP 2.05% | r10, r25 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r25 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r25 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 23 checks pass, drc and port skew fail, setup on `in_ready`, slew and IR drop open | r10, r19, r25 |
 
 ## Status
 
@@ -45,18 +44,21 @@ coverage and mutants, the constraints of every mode, the power intent, synthesis
 the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
 sign-off run.
 
-Open: a clean top. The routed top (run r21) misses setup by 63.7 ps on odd group bus paths, which
-climb from the select muxes to spine C, run west and come down to tiles 1 and 3 and the output
-stage. The block inputs' port nets run up to 230 um from the notch pins to their buffers without a
-repeater, and they carry most of the slew misses. VDD reaches the top logic only from the spine
-bumps, and the spine C band's east end, under the notch, reads 54.5 mV of drop. Two M2 spacing
-violations stay between a group bus net and tile 4's edge in the column 0/1 channel. The tile
-model's store assertions now start at the tile's first reset by a guard that only simulators read,
-so the tile's netlist is unchanged, and gate-level simulation passes at both levels (runs r19 and
-r21). The project's own checks (clamps, UPF, power-off, reset, scan shift, SLVT share, utilization)
-pass on r21's final files. `make signoff ALLOW_CONGESTION=1` ran in the main build folder for r21.
-It repeats a level's sign-off run only when that level's inputs change, and runs every step before
-it fails.
+Open: a clean top. The last signed-off top (run r25) routes clean and misses setup only on
+`in_ready`, whose path starts at the reset synchronizer's x1 output late in the clock tree. Its
+power plan (bump sites by tile centre, M9 under each pad on the pad's net, a VDD feed to the east end
+of spine C, denser M5 in the spines and M6 over the tiles) reads 2.3% on VDD and 3.6% on VSS, worst
+among the block input repeaters at the notch corner of the spine C band. A run with those repeaters
+spread along the band read 2.3% and 2.4%, but missed setup by 58.8 ps (run r27). Along spine A the
+M8 straps between same-net bumps cost about 9 mV on top of the grid below M9, so meeting 1.9% needs
+more than this grid can give. The group bus repeater inputs carry most of the 149 slew misses. The
+select registers are clocked one buffer early, and one of them is a port register 0.4 ps over the
+port skew limit. The grid generator left 8 sliver vias between M8 and M9 that break V8.AUX.1, and
+the grid stage now removes them (run r27). The new cells that join the spine C band and the control
+strip put both over the own utilization check's 61%. The other own checks (clamps, UPF, power-off,
+reset, scan shift, SLVT share) pass on r25's final files. `make signoff ALLOW_CONGESTION=1` repeats a
+level's sign-off run only when that level's inputs change, and runs every step before it fails. It
+was last run in full from a clean clone for run r14.
 
 ## Tools
 
@@ -83,10 +85,10 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
 repeats exactly only at a fixed thread count. The floorplan's global route ends with no overflow,
-but the routing stage's global route after the tree and repair still leaves some (8 in run r21),
+but the routing stage's global route after the tree and repair still leaves some (15 in run r25),
 so that stage needs `ALLOW_CONGESTION=1` to route through it, and `make signoff` needs it too,
 because the routing stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
-detailed router's last iteration. The recorded top (run r21) ran all 40, in about 30 minutes.
+detailed router's last iteration. The recorded top (run r25) ran all 40, in about 68 minutes.
 
 ## Layout of the repository
 
