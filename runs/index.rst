@@ -301,3 +301,15 @@ period, with placement parasitics unless a record says otherwise.
      - 877d1b5 (branch dense-power-plan)
      - sliver vias removed, input repeaters spread; IR drop 2.28% VDD, 2.39% VSS, setup worse, so the
        main flow keeps r25's repeaters
+   * - `r28 <r28_make_signoff_clean_clone.rst>`_
+     - both
+     - sign-off (make signoff, clean clone)
+     - -15.0 (extracted, after the ECO)
+     - -26.9
+     - +9.0 (FF)
+     - 10 (after the tree); 15 (after repair)
+     - 2 router violations; drc passes
+     - 67,396 (with tiles)
+     - ef7542c
+     - tile signed off; top 22 checks pass, routing, slack, clocks, slew and IR drop open; top
+       utilization fails and stops make before flat timing
