@@ -111,14 +111,14 @@ ci-checks: place-tile
 
 # SIGN-OFF
 # A level's run is repeated when the content of anything that it reads has changed, or when its last
-# run did not pass. Every step runs even when an earlier one fails, so that one pass lists every
-# miss, and make signoff then fails.
+# run did not pass. Every step runs even when an earlier one fails, the own checks too (make -k), so
+# that one pass lists every miss, and make signoff then fails.
 .PHONY: signoff-tile signoff-top signoff-scripts
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one level or check failed" >&2; fi; \
 	exit $$status
 
