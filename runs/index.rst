@@ -313,3 +313,15 @@ period, with placement parasitics unless a record says otherwise.
      - ef7542c
      - tile signed off; top 22 checks pass, routing, slack, clocks, slew and IR drop open; top
        utilization fails and stops make before flat timing
+   * - `r29 <r29_make_signoff_every_check.rst>`_
+     - both
+     - sign-off (make signoff, clean clone, every own check)
+     - -9.2 (extracted, after the ECO)
+     - -9.2
+     - +13.6 (FF)
+     - 15 (after the tree); 12 (after repair)
+     - 1 router violation; drc passes
+     - 67,403 (with tiles)
+     - 1603c68
+     - tile signed off; top 23 checks pass, routing, slack, slew and IR drop open, clocks pass; flat
+       timing -197.9 ps setup, -48.0 ps hold; top utilization fails

@@ -7,15 +7,16 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r28](runs/img/r28_top_routed.png)
+![Routed top level, run r29](runs/img/r29_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
-(run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12, r14 and
-r28). The top is not yet. Its floorplan is accepted (run r16). In its last sign-off run (r28, from a
-clean clone) the detailed route ends with two violations, and setup misses by 15.0 ps at SS. The power plan reads a static drop of 2.30% on VDD, 3.07% on VSS and 2.05% on VDD_CMP,
-against 1.9%. Still open are that drop, 153 pins over the slew limit, the port skew and clock slew,
-two routing violations and the own utilization and flat timing checks.
-They stand in `signoff/pending`.
+(run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12, r14,
+r28 and r29). The top is not yet. Its floorplan is accepted (run r16). In its last sign-off run (r29,
+`make signoff` from a clean clone, with every own check run) the detailed route ends with one
+violation at a notch pin, and setup misses by 9.2 ps at SS on `in_ready` alone. The power plan reads
+a static drop of 2.29% on VDD, 3.06% on VSS and 2.05% on VDD_CMP, against 1.9%. Still open are that
+drop, 139 pins over the slew limit, the routing violation, the setup miss, and the own utilization
+and flat timing checks. They stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,17 +24,17 @@ They stand in `signoff/pending`.
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -15.0 ps setup on `in_ready` and -14.3 ps into tile 3 (SS), +9.0 ps hold (FF) after extraction and the ECO | r10, r28 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -9.2 ps setup on `in_ready` (SS), +13.6 ps hold (FF) after extraction and the ECO; flat across both levels -197.9 ps setup (SS), -48.0 ps hold (FF) | r10, r29 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 49.4%, spine C band 63.8%, control strip 80.9% (placed) | own utilization check, r25 |
+| Top-logic utilization | 56% | spine A 49.4%, spine C band 63.8%, control strip 80.9% (placed) | own utilization check, r25, r29 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 2.5% of the routed top's own cells, 0.4% of both levels | own SLVT count, r25 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.30%, VSS 3.07%, VDD_CMP 2.05% | r10, r28 |
-| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r25 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r25 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 22 checks pass, routing fails (2 violations), setup, port skew, clock slew, slew and IR drop open | r10, r19, r28 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 2.2% of the routed top's own cells, 0.4% of both levels | own SLVT count, r29 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.29%, VSS 3.06%, VDD_CMP 2.05% | r10, r29 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r25, r29 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r25, r29 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 23 checks pass, routing (1 violation), setup, slew and IR drop open | r10, r19, r29 |
 
 ## Status
 
@@ -43,27 +44,29 @@ coverage and mutants, the constraints of every mode, the power intent, synthesis
 the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
 sign-off run.
 
-Open: a clean top. The last top run (r28) is `make signoff THREADS=8 ALLOW_CONGESTION=1` from a
-clean clone of ef7542c with an empty build folder: it rebuilt both levels to GDS, signed off the tile
-again, and read SIGNOFF FAIL at the top with 22 checks passed. The V8.AUX.1 sliver vias are gone
-there (drc finds no marker, and fails only because its pending row no longer matches a miss). Two
-routing spacing violations remain at the notch (`in_data[1013]` on M2, `in_data[237]` on M4).
-Setup misses by 15.0 ps on `in_ready`, from the reset synchronizer, and by 14.3 ps from
-`u_input.beat0_select[1]` into tile 3; hold is +9.0 ps. The beat0 select registers load `accept`,
-which is `in_valid` and `in_ready`, so they are port registers. The tree stage clocks them one
-buffer early for their bus paths to the tiles, which puts `beat0_select[0]` 51 ps ahead of the
-port registers' mean against a limit of 47.15 ps. Four clock pins miss the 60 ps clock slew limit
-at TT. The group bus repeater inputs carry most of the 153 slew misses. The power plan (bump sites
-by tile centre, M9 under each pad on the pad's net, a VDD feed to the east end of spine C, denser
-M5 in the spines and M6 over the tiles) reads 2.30% on VDD, 3.07% on VSS and 2.05% on VDD_CMP,
-worst among the block input repeaters at the notch corner of the spine C band. A run with those
-repeaters spread along the band read 2.3% and 2.4%, but missed setup by 58.8 ps (run r27). Along
-spine A the M8 straps between same-net bumps cost about 9 mV on top of the grid below M9, so
-meeting 1.9% needs more than this grid can give. The new cells that join the spine C band and the
-control strip put both over the own utilization check's 61%, and in r28 make stopped at that
-check, so flat timing, the clock-level script, the UPF check and the IR maps last ran on r25's
-files. The clamp check, power-off, reset and scan shift simulations and the SLVT share pass on
-r28's final files.
+Open: a clean top. The last top run (r29) is `make signoff THREADS=8 ALLOW_CONGESTION=1` from a
+clean clone of 1603c68 with an empty build folder: it rebuilt both levels to GDS, signed off the tile
+again, read SIGNOFF FAIL at the top with 23 checks passed, and ran every own check. One routing
+spacing violation remains, between the port wire of `in_data[913]` and the notch obstruction. Setup
+misses by 9.2 ps on `in_ready`, from the reset synchronizer through two buffers of its reset fanout,
+the gate and its driver buffer to a port buffer in spine A, 94 um below the pin; hold is +13.6 ps.
+The clock checks pass in r29, port skew included. r28, from the same flow sources on another
+machine, had missed port skew at `u_input.beat0_select[0]` by 3.9 ps, since the tree stage clocks
+the select registers one buffer early for their bus paths to the tiles and the beat0 ones load
+`accept`, which makes them port registers; so the top's flow does not repeat exactly across
+machines, and that margin is thin. The group bus repeater inputs carry most of the 139 slew misses.
+The power plan (bump sites by tile centre, M9 under each pad on the pad's net, a VDD feed to the
+east end of spine C, denser M5 in the spines and M6 over the tiles) reads 2.29% on VDD, 3.06% on
+VSS and 2.05% on VDD_CMP, worst among the block input repeaters at the notch corner of the spine C
+band. A run with those repeaters spread along the band read 2.3% and 2.4%, but missed setup by
+58.8 ps (run r27). Along spine A the M8 straps between same-net bumps cost about 9 mV on top of the
+grid below M9, so meeting 1.9% needs more than this grid can give. The new cells that join the spine
+C band and the control strip put both over the own utilization check's 61%. Flat timing across both
+levels misses setup by 197.9 ps at SS and hold by 48.0 ps at FF, at the boundary of the column 0
+tiles above all: flat, their registers get the clock about 160 ps after those of tiles 0 and 4,
+where the top's tree stage, timed with the tile's view, read about 30 ps. The clamp check, the UPF
+check, power-off, reset and scan shift simulations, the SLVT share and the clock-level script pass
+on r29's final files.
 
 ## Tools
 
@@ -90,10 +93,10 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
 repeats exactly only at a fixed thread count. The floorplan's global route ends with no overflow,
-but the routing stage's global route after the tree and repair still leaves some (15 in run r25),
+but the routing stage's global route after the tree and repair still leaves some (12 in run r29),
 so that stage needs `ALLOW_CONGESTION=1` to route through it, and `make signoff` needs it too,
 because the routing stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
-detailed router's last iteration. The recorded top (run r25) ran all 40, in about 68 minutes.
+detailed router's last iteration. The recorded top (run r29) ran all 40, in about 87 minutes.
 
 ## Layout of the repository
 
