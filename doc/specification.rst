@@ -578,6 +578,10 @@ Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the 
 pins sit on the south edge under column 0 and the west 60% of column 1, bits ``k`` and ``k + 512``
 side by side, in the order of the tile's result pins. Ring, test and power-control pins sit on the
 north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the notch corner.
+``in_ready`` leaves there too, and its port buffer, its gate, the control stage's ready register and
+both stages of the core reset synchronizer sit at the east end of the spine C band below the pin,
+with the gate on its registers' own nets, since in spine A the port path missed setup (runs r29 and
+r30).
 
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the

@@ -325,3 +325,15 @@ period, with placement parasitics unless a record says otherwise.
      - 1603c68
      - tile signed off; top 23 checks pass, routing, slack, slew and IR drop open, clocks pass; flat
        timing -197.9 ps setup, -48.0 ps hold; top utilization fails
+   * - `r30 <r30_top_in_ready_at_notch.rst>`_
+     - top
+     - sign-off (scratch build on r29's tile)
+     - -2.1 (extracted, after the ECO)
+     - -3.3
+     - +13.9 (FF)
+     - 11 (after the tree); 23 (after repair)
+     - 1 router violation; drc passes
+     - 67,416 (with tiles)
+     - working tree after 53f413e
+     - in_ready's cells below its pin: in_ready meets (+132 ps); setup misses by 2.1 ps into tile 3;
+       the main flow takes the move

@@ -267,6 +267,76 @@ foreach net [$block getNets] {
 puts "GROUP BUS: $repeated repeaters"
 global_connect
 
+# IN_READY AT THE NOTCH
+# in_ready leaves at the notch's south-west corner, above the east end of the spine C band, while the
+# global placer put its gate, the registers that feed the gate and its port buffer in spine A beside
+# their other loads, 94 um below. The port path then took six stages and some 190 um of wire against
+# the port's budget of 393 ps, and missed setup by 15 ps (run r28) and 9.2 ps (run r29). The port
+# buffer, the gate, the registers behind its inputs (the control stage's ready register and the core
+# reset synchronizer's last stage) and the synchronizer's first stage move to the band's east end
+# below the pin, and each gate input is taken from its register's own net rather than through
+# buffers of that register's fanout. A buffer passes its input unchanged, so the logic stays the
+# same. The registers' other loads are internal and have a whole cycle. In_ready then met setup by
+# 132 ps (run r30).
+proc buffer_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set ready_band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
+set ready_band_group [$block findGroup spine_c_band]
+set ready_bterm [$block findBTerm in_ready]
+set ready_pin_box [[lindex [$ready_bterm getBPins] 0] getBBox]
+set ready_port_buffer [[[$ready_bterm getNet] getFirstOutput] getInst]
+set ready_output [buffer_source [[$ready_port_buffer findITerm A] getNet]]
+set ready_gate [[$ready_output getFirstOutput] getInst]
+if {[[$ready_port_buffer findITerm A] getNet] ne $ready_output} {
+  [$ready_port_buffer findITerm A] disconnect
+  [$ready_port_buffer findITerm A] connect $ready_output
+}
+set ready_cells [list $ready_port_buffer $ready_gate]
+foreach iterm [$ready_gate getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set source [buffer_source [$iterm getNet]]
+  if {$source ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  set register [[$source getFirstOutput] getInst]
+  if {![[$register getMaster] isSequential]} {
+    error "IN_READY: the gate [$ready_gate getName] is fed by [$register getName], which is no register"
+  }
+  lappend ready_cells $register
+  # The reset synchronizer's first stage goes with its last, and so do the inverters between them
+  # (the flops have only an inverted output).
+  set chain {}
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match *reset_sync* [[$driver getInst] getName]] && [[[$driver getInst] getMaster] isSequential]} {
+    lappend ready_cells {*}$chain [$driver getInst]
+  }
+}
+set x [expr {min(([$ready_pin_box xMin] + [$ready_pin_box xMax]) / 2, [$ready_band_box xMax]) - [ord::microns_to_dbu 4]}]
+foreach inst $ready_cells {
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  $inst setLocation $x [middle_row_y spine_c_band]
+  $inst setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $ready_band_group addInst $inst
+}
+puts "IN_READY: [join [lmap inst $ready_cells {$inst getName}] {, }] moved below the pin"
+
 # DRIVER BUFFERS
 # The group bus muxes and the output stage's bypass gates are x1 gates that
 # drive 60 to 200 um of wire, and repair_design strings two or three small
@@ -306,7 +376,8 @@ foreach net [$block getNets] {
   set buffer [odb::dbInst_create $block $driver_buffer $name]
   set branch [odb::dbNet_create $block ${name}_y]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    # The in_ready port path's own cells stay on the driver's net.
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $ready_cells} {
       $iterm disconnect
       $iterm connect $branch
     }

@@ -13,7 +13,9 @@ The tile is signed off: its routed layout passes every check of `signoff` in bot
 (run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12, r14,
 r28 and r29). The top is not yet. Its floorplan is accepted (run r16). In its last sign-off run (r29,
 `make signoff` from a clean clone, with every own check run) the detailed route ends with one
-violation at a notch pin, and setup misses by 9.2 ps at SS on `in_ready` alone. The power plan reads
+violation at a notch pin, and setup misses by 9.2 ps at SS on `in_ready` alone. With `in_ready`'s
+cells moved below its pin (run r30, a scratch build on r29's tile), `in_ready` meets and setup misses
+by 2.1 ps into tile 3. The power plan reads
 a static drop of 2.29% on VDD, 3.06% on VSS and 2.05% on VDD_CMP, against 1.9%. Still open are that
 drop, 139 pins over the slew limit, the routing violation, the setup miss, and the own utilization
 and flat timing checks. They stand in `signoff/pending`.
@@ -24,7 +26,7 @@ and flat timing checks. They stand in `signoff/pending`.
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -9.2 ps setup on `in_ready` (SS), +13.6 ps hold (FF) after extraction and the ECO; flat across both levels -197.9 ps setup (SS), -48.0 ps hold (FF) | r10, r29 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top -9.2 ps setup on `in_ready` (SS), +13.6 ps hold (FF) after extraction and the ECO, and -2.1 ps into tile 3 with `in_ready`'s cells below its pin; flat across both levels -197.9 ps setup (SS), -48.0 ps hold (FF) | r10, r29, r30 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
@@ -50,6 +52,9 @@ again, read SIGNOFF FAIL at the top with 23 checks passed, and ran every own che
 spacing violation remains, between the port wire of `in_data[913]` and the notch obstruction. Setup
 misses by 9.2 ps on `in_ready`, from the reset synchronizer through two buffers of its reset fanout,
 the gate and its driver buffer to a port buffer in spine A, 94 um below the pin; hold is +13.6 ps.
+The placement stage now moves those cells below the pin: in a scratch build on r29's tile (run r30)
+`in_ready` met by 132 ps, and setup missed by 2.1 ps from `u_input.beat0_select[1]` into tile 3,
+whose odd group bus runs up to the spine C band and back down; VDD read 2.39% there.
 The clock checks pass in r29, port skew included. r28, from the same flow sources on another
 machine, had missed port skew at `u_input.beat0_select[0]` by 3.9 ps, since the tree stage clocks
 the select registers one buffer early for their bus paths to the tiles and the beat0 ones load
@@ -85,7 +90,10 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make views-tile    # the routed tile's abstract and timing views, one corner a session
     make route-top     # the top through clock tree, global route, repair on the global
                        # route (a session of its own) and detailed route
+    make route-eco-top # metal ECO on the routed top: slew and setup repair on the extracted
+                       # parasitics, and the marked and changed nets routed again (not yet in use)
     make eco-top       # threshold voltage swaps on the routed top for slew and setup
+                       # (on the metal ECO's database with TOP_METAL_ECO=1)
     make final-top     # the top through its ECO and GDS
     make images-top-routed IMAGE_STAGE=final   # the routed top's picture and router markers
     make signoff       # every level, then the project's own checks (verify/)
@@ -97,6 +105,13 @@ but the routing stage's global route after the tree and repair still leaves some
 so that stage needs `ALLOW_CONGESTION=1` to route through it, and `make signoff` needs it too,
 because the routing stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
 detailed router's last iteration. The recorded top (run r29) ran all 40, in about 87 minutes.
+
+The metal ECO stage (`flow/pnr/top/route_eco.tcl`) is left out of `make final-top` and `make
+signoff` unless `TOP_METAL_ECO=1` is given. On the routed tile, as a trial of the script, its
+detailed route stopped with DRT-1231 (a pin with no access point) on nets that the stage had not
+touched, once in each of its first two rounds, each round rerouting the named net, and in the third
+round the router was left with over 1,200 violations after 10 iterations. It has not yet ended on
+the routed top.
 
 ## Layout of the repository
 
