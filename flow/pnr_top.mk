@@ -6,7 +6,7 @@ TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$
   TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib TILE_VIEW_DIR=$(TILE_VIEW_DIR) POWER_TOML=$(POWER_TOML)
 TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib
 
-.PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top eco-top views-top final-top
+.PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top route-eco-top eco-top views-top final-top
 
 # TOP STAGES
 floorplan-top: $(TOP)/pdn.odb
@@ -102,16 +102,31 @@ $(TOP)/route.hash: $(TOP)/route_repair.odb $(PNR)/top/corners.tcl $(PNR)/top/rou
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
 
-# ECO
-# Slew and setup misses that extraction shows are mended on the routed database by threshold voltage
-# swaps, which move no wire.
+# METAL ECO
+# Routing violations, and slew misses that extraction shows, are mended on the routed database: new
+# and resized cells are legalized with the rest locked, and only their nets and the marked nets are
+# routed again (route_eco.tcl). The extraction runs in a session of its own.
+route-eco-top: $(TOP)/route_eco.odb
+$(TOP)/route_eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/extract.tcl \
+  $(PNR)/top/route_eco.tcl FORCE
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
+$(TOP)/route_eco.odb: $(TOP)/route_eco.hash
+	$(call openroad_stage,EXTRACT_DB=$(TOP)/route.odb EXTRACT_SPEF=$(TOP)/route_eco_in.spef $(TOP_ENV),$(PNR)/top/extract.tcl,$(TOP)/logs/route_eco_extract.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route_eco.tcl,$(TOP)/logs/route_eco.log)
+
+# THRESHOLD VOLTAGE ECO
+# Slew and setup misses are mended by threshold voltage swaps, which move no wire, on the routed
+# database, or on the metal ECO's with TOP_METAL_ECO=1. The metal ECO is left out by default: on the
+# routed tile, its detailed route stopped with DRT-1231 on pins of nets that it had not touched.
+TOP_METAL_ECO ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_METAL_ECO)),route_eco,route)
 eco-top: $(TOP)/eco.odb
-$(TOP)/eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
+$(TOP)/eco.hash: $(TOP)/$(TOP_ROUTED).odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
   $(PNR)/eco_apply.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) $@ -t "routed=$(TOP_ROUTED)" $(filter-out FORCE,$^)
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/eco.tcl,$(TOP)/logs/eco.log)
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/eco_apply.tcl,$(TOP)/logs/eco_apply.log)
+	$(call openroad_stage,ECO_SOURCE=$(TOP_ROUTED).odb $(TOP_ENV),$(PNR)/top/eco.tcl,$(TOP)/logs/eco.log)
+	$(call openroad_stage,ECO_SOURCE=$(TOP_ROUTED).odb $(TOP_ENV),$(PNR)/eco_apply.tcl,$(TOP)/logs/eco_apply.log)
 
 # FINAL DATABASE
 final-top: $(TOP)/final.odb $(TOP)/final.gds

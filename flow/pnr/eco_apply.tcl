@@ -1,7 +1,9 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/checks.tcl
 
-read_db $build_dir/route.odb
+# ECO_SOURCE names the routed database that the swaps apply to: the top's metal ECO writes
+# route_eco.odb, and the tile has none.
+read_db $build_dir/[expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route.odb"}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -61,6 +61,17 @@ proc adjust_spine_a_layers {} {
   }
 }
 
+# ROUTING LAYERS
+# Every global route after the tree uses the same layers and adjustments: signals on M2 to M7, the
+# clock on M4 to M7, a quarter of M2 to M5 held back, and spine A's own adjustment.
+proc top_routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
+    set_global_routing_layer_adjustment $layer $value
+  }
+  adjust_spine_a_layers
+}
+
 # BLOCK INPUT NETS
 # The block inputs' minimum delay of 0 counts from the mean clock arrival, and IN_REG is clocked after
 # the mean, so each input takes about two hold buffers. On the net from a notch pin to its port

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../checks.tcl
 
-read_db $build_dir/route.odb
+# ECO_SOURCE names the routed database: route.odb, or the metal ECO's route_eco.odb.
+read_db $build_dir/$::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells

@@ -14,11 +14,7 @@ set_dont_use $dont_use_cells
 # off before the first global route after the tree.
 # Until the floorplan is accepted, ALLOW_CONGESTION=1 lets a first pass route
 # through the overflow, so that every later check can run on its result.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
-  set_global_routing_layer_adjustment $layer $value
-}
-adjust_spine_a_layers
+top_routing_layers
 # The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
 # stage, and is a BLOCK again for detailed routing. On the floorplan's placement, ten rip-up
 # rounds took 15 minutes and left an overflow of 259 to the detailed router, where thirty took 95

@@ -23,11 +23,7 @@ foreach net [[ord::get_db_block] getNets] {
 # repair stage its parasitics: the repair runs in a session of its own, which reads this database,
 # because repair_design in the session that holds the global router's grid printed no second row in
 # 15 minutes, where a new session took 33 s. The routing stage routes globally again after repair.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
-  set_global_routing_layer_adjustment $layer $value
-}
-adjust_spine_a_layers
+top_routing_layers
 # The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
 # stage, and is a BLOCK again before anything else reads it. It takes the routing stage's ten rip-up
 # rounds, so that repair sees the detours that the routing stage will make. Repaired on three rounds,

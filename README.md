@@ -109,9 +109,10 @@ detailed router's last iteration. The recorded top (run r29) ran all 40, in abou
 The metal ECO stage (`flow/pnr/top/route_eco.tcl`) is left out of `make final-top` and `make
 signoff` unless `TOP_METAL_ECO=1` is given. On the routed tile, as a trial of the script, its
 detailed route stopped with DRT-1231 (a pin with no access point) on nets that the stage had not
-touched, once in each of its first two rounds, each round rerouting the named net, and in the third
-round the router was left with over 1,200 violations after 10 iterations. It has not yet ended on
-the routed top.
+touched, once in each of its first two rounds, each round rerouting the named net. The third round
+ran, and after 10 iterations left 959 violations, most on the nets of the seven buffers that the
+stage had added and on the supply nets, where the tile's own route was clean. The cause is not yet
+found, and a trial on the routed top (r30's) had not ended when this was written.
 
 ## Layout of the repository
 
