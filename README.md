@@ -112,7 +112,9 @@ detailed route stopped with DRT-1231 (a pin with no access point) on nets that t
 touched, once in each of its first two rounds, each round rerouting the named net. The third round
 ran, and after 10 iterations left 959 violations, most on the nets of the seven buffers that the
 stage had added and on the supply nets, where the tile's own route was clean. The cause is not yet
-found, and a trial on the routed top (r30's) had not ended when this was written.
+found. On r30's routed top the stage changed 783 cells and rerouted 1,202 nets, and its detailed
+route reported 21,108 violations at 90% of its first iteration, after 26 minutes, so that trial was
+stopped.
 
 ## Layout of the repository
 
