@@ -80,3 +80,46 @@ proc check_macros {} {
   }
   puts "MACROS: [llength $macros] placed legally"
 }
+
+# PARASITIC ANNOTATION OF A VIEW
+# A timing view is written from extracted wires. Every driver whose net has a
+# load must carry parasitics; drivers without a load (unused outputs) need none.
+# A line of the report that names no pin or port fails the check.
+proc check_view_annotation {} {
+  tee -variable report {report_parasitic_annotation -report_unannotated}
+  set lines [split $report \n]
+  if {[lsearch -regexp $lines {^Found \d+ unannotated drivers}] < 0} {
+    error "no parasitic annotation report"
+  }
+  set loaded {}
+  set unloaded 0
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $name]} {
+      continue
+    }
+    # A port's net carries the port's name.
+    set object [get_pins -quiet $name]
+    if {$object ne ""} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "parasitic annotation report: '$name' is neither a pin nor a port"
+    }
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    if {$loads} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  puts "VIEW ANNOTATION: [llength $loaded] loaded drivers without parasitics, $unloaded unloaded"
+  if {[llength $loaded]} {
+    error "[llength $loaded] loaded drivers have no parasitics, for example [join [lrange $loaded 0 4] {, }]"
+  }
+}
