@@ -71,7 +71,7 @@ tile-capacity:
 
 # CLOCK TREE
 cts-top: $(TOP)/cts.odb
-$(TOP)/cts.hash: $(TOP)/place.odb $(TOP_CONSTRAINTS) $(TILE_VIEWS_USED) $(PNR)/top/corners.tcl $(PNR)/top/cts.tcl \
+$(TOP)/cts.hash: $(TOP)/place.odb $(TOP_CONSTRAINTS) $(TILE_VIEWS_USED) $(PNR)/top/corners.tcl $(PNR)/top/cts.tcl $(PNR)/top/tile_clock.tcl \
   $(PNR)/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/cts.odb: $(TOP)/cts.hash

@@ -104,6 +104,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_tile_balance
+
+# The tiles' branch is built again with short nets (tile_clock.tcl).
+source [file dirname [info script]]/tile_clock.tcl
+tile_clock::build
+tile_clock::offset_registers
+detailed_placement
+estimate_parasitics -placement
+report_tile_balance
 report_corners
 
 # TIMING REPAIR

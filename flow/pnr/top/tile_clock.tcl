@@ -1,0 +1,325 @@
+# TILE CLOCK BRANCHES
+# The tree builder drives the tiles' clock pins from the tiles' own branch of the tree: a root
+# buffer and, below it, two buffers that split the eight pins by x. One of them drove tiles 1, 3, 5
+# and 7 over some 320 um of M6 and M7. Routed and extracted, that put the clock at tile 1's pin
+# 108 ps after tile 4's, with a 387 ps slew, where the tree stage's estimate read 32 ps (run r29),
+# and flat timing found the registers of tiles 1 and 3 clocked 160 ps after those of tiles 0 and 4.
+#
+# The branch below the root is therefore built again, so that no net of it is long:
+# - pins that lie within GROUP_SPAN of each other form a group (with the r30 floorplan: tiles 1
+#   and 3, 0 and 4 and 2 and 6 across spine A, and tiles 5 and 7 each alone above the band);
+# - each group gets a trunk buffer beside the root, a middle buffer halfway along the way to its
+#   pins, and a driver buffer at each pin, all placed in rows (the channels between the tiles
+#   have none, so a point over a tile moves to the nearest row);
+# - every path from the root to a tile pin thus has three buffers, and the groups whose pins the
+#   estimate clocks earliest get smaller trunk and middle buffers, and then more buffers, until
+#   all lie within the balance tolerance of the latest;
+# - the tiles' registers then lie later than the top's, so buffers go in ahead of the top's
+#   register tree until the two means meet (offset_registers).
+# The estimate of short nets stays nearer their extracted delay than that of the long net did. The
+# tree stage logs the branches, the balance and the offset.
+
+namespace eval tile_clock {
+  variable group_span 40.0
+  variable balance_tolerance 4.0
+  variable sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  variable driver_size BUFx12f_ASAP7_75t_L
+  variable delay_size BUFx4_ASAP7_75t_L
+}
+
+proc tile_clock::um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc tile_clock::dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc tile_clock::pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    error "tile clock: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list [um $x] [um $y]]
+}
+
+# The nearest point that lies inside a row, in um.
+proc tile_clock::row_point {x y} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [um [$box xMin]] + 1.0), [um [$box xMax]] - 2.0)}]
+    set py [expr {min(max($y, [um [$box yMin]]), [um [$box yMax]])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  if {$best eq {}} {
+    error "tile clock: the block has no rows"
+  }
+  return [lrange $best 1 2]
+}
+
+proc tile_clock::add_buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "tile clock: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  lassign [row_point $x $y] px py
+  $inst setLocation [dbu [expr {$px - [um [$master getWidth]] / 2}]] [dbu $py]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+# Single-link groups of pins: a pin joins a group when it lies within the span of one of its pins.
+proc tile_clock::groups {pins} {
+  variable group_span
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign [pin_xy $other] ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $group_span} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list [concat $joined [list $pin]]]]
+  }
+  return $groups
+}
+
+# The arrival of the rising clock at a pin at the slow corner, midway between early and late, in
+# ps, as the tile balance reports it. Reading a property first brings the timing up to date.
+proc tile_clock::arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  get_property $pin arrival_max_rise
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    error "tile clock: no clock arrival at $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+# The top's registers and each tile's (its pin plus the view's insertion delay), slow corner, in ps.
+proc tile_clock::register_arrivals {} {
+  set pin_name [lindex [lmap cell [get_cells u_tile_*] {get_full_name $cell}] 0]/clk
+  arrival $pin_name
+  set top [mean_clock_arrival clk slow]
+  set delay [tile_insertion_delay slow]
+  set tiles [lmap cell [get_cells u_tile_*] {expr {[arrival [get_full_name $cell]/clk] + $delay}}]
+  return [list $top [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
+}
+
+proc tile_clock::build {} {
+  variable sizes
+  variable driver_size
+  variable delay_size
+  variable balance_tolerance
+  set block [ord::get_db_block]
+
+  # THE TILES' BRANCH
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "tile clock: [$inst getName] has no clock net"
+      }
+      lappend tile_pins $iterm
+    }
+  }
+  if {[llength $tile_pins] == 0} {
+    error "tile clock: no tile clock pins"
+  }
+  set old_drivers {}
+  foreach iterm $tile_pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "tile clock: [[$iterm getInst] getName]/clk has no driver"
+    }
+    if {[lsearch -exact $old_drivers [$driver getInst]] < 0} {
+      lappend old_drivers [$driver getInst]
+    }
+  }
+  set root_net [[[lindex $old_drivers 0] findITerm A] getNet]
+  foreach driver $old_drivers {
+    if {[[$driver findITerm A] getNet] ne $root_net} {
+      error "tile clock: the buffers above the tile pins hang on different nets"
+    }
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        error "tile clock: [$driver getName] also drives [[$iterm getInst] getName]"
+      }
+    }
+  }
+  set root [[$root_net getFirstOutput] getInst]
+  set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $root_loads] != [llength $old_drivers]} {
+    error "tile clock: the root [$root getName] drives [llength $root_loads] cells, not only the [llength $old_drivers] tile buffers"
+  }
+  lassign [pin_xy [$root findITerm Y]] root_x root_y
+
+  # REMOVE THE OLD BUFFERS
+  foreach iterm $tile_pins {
+    $iterm disconnect
+  }
+  foreach driver $old_drivers {
+    set net [[$driver findITerm Y] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+
+  # NEW BRANCHES
+  set chains {}
+  set index 0
+  foreach group [groups $tile_pins] {
+    set xs [lmap pin $group {lindex [pin_xy $pin] 0}]
+    set ys [lmap pin $group {lindex [pin_xy $pin] 1}]
+    set gx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set gy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set trunk [add_buffer tile_clock_trunk_$index [lindex $sizes 0] $root_net $root_x $root_y]
+    # Halfway along the way that runs first along the root's row region, then across.
+    set mx [expr {($root_x + $gx) / 2}]
+    set my [expr {abs($gx - $root_x) >= abs($gy - $root_y) ? $root_y : ($root_y + $gy) / 2}]
+    set middle [add_buffer tile_clock_middle_$index [lindex $sizes 0] [[$trunk findITerm Y] getNet] $mx $my]
+    set names {}
+    foreach pin $group {
+      set tile [[$pin getInst] getName]
+      lassign [pin_xy $pin] px py
+      set driver [add_buffer tile_clock_$tile $driver_size [[$middle findITerm Y] getNet] $px $py]
+      $pin connect [[$driver findITerm Y] getNet]
+      lappend names $tile
+    }
+    lappend chains [dict create trunk $trunk middle $middle tiles $names step {0 0} delays 0]
+    puts [format "TILE CLOCK BRANCH %d: %s, pins about (%.1f, %.1f), middle buffer at (%.1f, %.1f)" \
+      $index [join $names {, }] $gx $gy {*}[row_point $mx $my]]
+    incr index
+  }
+
+  # BALANCE
+  # The earliest group gets a smaller middle buffer, then a smaller trunk buffer, one step at a
+  # time, until it lies within the tolerance of the latest. A group that has no smaller size left
+  # gets one more buffer after its trunk, and its middle and trunk buffers start again from that
+  # buffer's size.
+  for {set round 0} {$round < 80} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach chain $chains {
+      lappend arrivals [tcl::mathfunc::max {*}[lmap tile [dict get $chain tiles] {arrival $tile/clk}]]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest {}
+    for {set i 0} {$i < [llength $chains]} {incr i} {
+      if {$latest - [lindex $arrivals $i] > $balance_tolerance
+          && ($earliest eq {} || [lindex $arrivals $i] < [lindex $arrivals $earliest])} {
+        set earliest $i
+      }
+    }
+    if {$earliest eq {}} {
+      break
+    }
+    set chain [lindex $chains $earliest]
+    lassign [dict get $chain step] middle_step trunk_step
+    set last [expr {[llength $sizes] - 1}]
+    if {$middle_step <= $trunk_step && $middle_step < $last} {
+      incr middle_step
+      [dict get $chain middle] swapMaster [[ord::get_db] findMaster [lindex $sizes $middle_step]]
+    } elseif {$trunk_step < $last} {
+      incr trunk_step
+      [dict get $chain trunk] swapMaster [[ord::get_db] findMaster [lindex $sizes $trunk_step]]
+    } else {
+      set trunk [dict get $chain trunk]
+      set middle [dict get $chain middle]
+      set count [dict get $chain delays]
+      lassign [pin_xy [$trunk findITerm Y]] x y
+      set delay [add_buffer tile_clock_delay_${earliest}_$count $delay_size [[$trunk findITerm Y] getNet] $x $y]
+      [$middle findITerm A] disconnect
+      [$middle findITerm A] connect [[$delay findITerm Y] getNet]
+      dict set chain delays [expr {$count + 1}]
+      set middle_step [lsearch -exact $sizes $delay_size]
+      set trunk_step $middle_step
+      $middle swapMaster [[ord::get_db] findMaster $delay_size]
+      $trunk swapMaster [[ord::get_db] findMaster $delay_size]
+    }
+    dict set chain step [list $middle_step $trunk_step]
+    lset chains $earliest $chain
+  }
+  estimate_parasitics -placement
+  foreach chain $chains {
+    set line [format "TILE CLOCK BALANCE: trunk %s, %d delay buffers, middle %s," \
+      [[[dict get $chain trunk] getMaster] getName] [dict get $chain delays] [[[dict get $chain middle] getMaster] getName]]
+    foreach tile [dict get $chain tiles] {
+      append line [format " %s pin %.1f ps" $tile [arrival $tile/clk]]
+    }
+    puts $line
+  }
+}
+
+# REGISTER TREE OFFSET
+# The branch's three buffers and its longest wires bring the tile pins later than the tree builder
+# planned, so the tiles' registers would be clocked after the top's. Buffers go in ahead of the root
+# of the top's register tree, one at a time, while that brings the two means closer.
+proc tile_clock::offset_registers {} {
+  variable delay_size
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  if {$port eq "NULL"} {
+    error "tile clock: no clk port"
+  }
+  set port_net [$port getNet]
+  set tile_root [[[[[$block findInst tile_clock_trunk_0] findITerm A] getNet] getFirstOutput] getInst]
+  set roots [lmap iterm [$port_net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root ? $iterm : [continue]}
+  }]
+  if {[llength $roots] != 1} {
+    error "tile clock: expected one register tree root on the clk port's net, found [llength $roots]"
+  }
+  set root [lindex $roots 0]
+  set count 0
+  estimate_parasitics -placement
+  lassign [register_arrivals] top tiles
+  puts [format "REGISTER TREE OFFSET: top registers %.1f ps, tile registers %.1f ps" $top $tiles]
+  while {$count < 12} {
+    lassign [pin_xy $root] x y
+    set buffer [add_buffer clk_register_delay_$count $delay_size $port_net $x $y]
+    $root disconnect
+    $root connect [[$buffer findITerm Y] getNet]
+    estimate_parasitics -placement
+    lassign [register_arrivals] new_top new_tiles
+    if {abs($new_tiles - $new_top) >= abs($tiles - $top)} {
+      # No nearer: take the buffer out again.
+      $root disconnect
+      $root connect $port_net
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    set top $new_top
+    set tiles $new_tiles
+    set root [$buffer findITerm A]
+    incr count
+  }
+  estimate_parasitics -placement
+  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
+    $count {*}[register_arrivals]]
+}
