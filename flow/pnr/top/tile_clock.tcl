@@ -251,7 +251,8 @@ proc tile_clock::build {} {
       set middle [dict get $chain middle]
       set count [dict get $chain delays]
       lassign [pin_xy [$trunk findITerm Y]] x y
-      set delay [add_buffer tile_clock_delay_${earliest}_$count $delay_size [[$trunk findITerm Y] getNet] $x $y]
+      # The new buffer goes in just ahead of the middle buffer, so the delay buffers form a chain.
+      set delay [add_buffer tile_clock_delay_${earliest}_$count $delay_size [[$middle findITerm A] getNet] $x $y]
       [$middle findITerm A] disconnect
       [$middle findITerm A] connect [[$delay findITerm Y] getNet]
       dict set chain delays [expr {$count + 1}]
