@@ -11,9 +11,9 @@
 # - each group gets a trunk buffer beside the root, a middle buffer halfway along the way to its
 #   pins, and a driver buffer at each pin, all placed in rows (the channels between the tiles
 #   have none, so a point over a tile moves to the nearest row);
-# - every path from the root to a tile pin thus has three buffers, and the groups whose pins the
-#   estimate clocks earliest get smaller trunk and middle buffers, and then more buffers, until
-#   all lie within the balance tolerance of the latest;
+# - every path from the root to a tile pin thus has three buffers, and each group but the latest
+#   takes smaller trunk and middle buffers, or delay buffers ahead of its middle buffer, until its
+#   pins lie within the balance tolerance of the latest group's on the estimate;
 # - the tiles' registers then lie later than the top's, so buffers go in ahead of the top's
 #   register tree until the two means meet (offset_registers).
 # The estimate of short nets stays nearer their extracted delay than that of the long net did. The
@@ -26,6 +26,9 @@ namespace eval tile_clock {
     BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   variable driver_size BUFx12f_ASAP7_75t_L
   variable delay_size BUFx4_ASAP7_75t_L
+  # The parasitics that the balance reads: the placement's estimate in the tree stage, the global
+  # route's in the repair stage that follows it.
+  variable estimate {estimate_parasitics -placement}
 }
 
 proc tile_clock::um {value} {
@@ -129,6 +132,51 @@ proc tile_clock::register_arrivals {} {
   return [list $top [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
 }
 
+# The latest clock arrival at a group's tile pins, on a fresh estimate.
+proc tile_clock::chain_arrival {chain} {
+  variable estimate
+  {*}$estimate
+  return [tcl::mathfunc::max {*}[lmap tile [dict get $chain tiles] {arrival $tile/clk}]]
+}
+
+# A setting is the number of delay buffers ahead of the middle buffer and the size steps of the
+# middle and trunk buffers.
+proc tile_clock::apply_setting {chain index setting} {
+  variable sizes
+  variable delay_size
+  lassign $setting delays middle_step trunk_step
+  set trunk [dict get $chain trunk]
+  set middle [dict get $chain middle]
+  set chain_delays [dict get $chain delay_insts]
+  while {[llength $chain_delays] < $delays} {
+    lassign [pin_xy [$trunk findITerm Y]] x y
+    set number 0
+    while {[[ord::get_db_block] findInst tile_clock_delay_${index}_$number] ne "NULL"} {
+      incr number
+    }
+    set name tile_clock_delay_${index}_$number
+    set delay [add_buffer $name $delay_size [[$middle findITerm A] getNet] $x $y]
+    [$middle findITerm A] disconnect
+    [$middle findITerm A] connect [[$delay findITerm Y] getNet]
+    lappend chain_delays $delay
+  }
+  while {[llength $chain_delays] > $delays} {
+    set delay [lindex $chain_delays end]
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm Y] getNet]
+    [$middle findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    [$middle findITerm A] connect $input
+    set chain_delays [lrange $chain_delays 0 end-1]
+  }
+  $middle swapMaster [[ord::get_db] findMaster [lindex $sizes $middle_step]]
+  $trunk swapMaster [[ord::get_db] findMaster [lindex $sizes $trunk_step]]
+  dict set chain delay_insts $chain_delays
+  dict set chain step [list $middle_step $trunk_step]
+  return $chain
+}
+
 proc tile_clock::build {} {
   variable sizes
   variable driver_size
@@ -209,118 +257,223 @@ proc tile_clock::build {} {
       $pin connect [[$driver findITerm Y] getNet]
       lappend names $tile
     }
-    lappend chains [dict create trunk $trunk middle $middle tiles $names step {0 0} delays 0]
+    lappend chains [dict create trunk $trunk middle $middle tiles $names step {0 0} delay_insts {}]
     puts [format "TILE CLOCK BRANCH %d: %s, pins about (%.1f, %.1f), middle buffer at (%.1f, %.1f)" \
       $index [join $names {, }] $gx $gy {*}[row_point $mx $my]]
     incr index
   }
 
-  # BALANCE
-  # The earliest group gets a smaller middle buffer, then a smaller trunk buffer, one step at a
-  # time, until it lies within the tolerance of the latest. A group that has no smaller size left
-  # gets one more buffer after its trunk, and its middle and trunk buffers start again from that
-  # buffer's size.
-  for {set round 0} {$round < 80} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach chain $chains {
-      lappend arrivals [tcl::mathfunc::max {*}[lmap tile [dict get $chain tiles] {arrival $tile/clk}]]
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set earliest {}
-    for {set i 0} {$i < [llength $chains]} {incr i} {
-      if {$latest - [lindex $arrivals $i] > $balance_tolerance
-          && ($earliest eq {} || [lindex $arrivals $i] < [lindex $arrivals $earliest])} {
-        set earliest $i
-      }
-    }
-    if {$earliest eq {}} {
-      break
-    }
-    set chain [lindex $chains $earliest]
-    lassign [dict get $chain step] middle_step trunk_step
-    set last [expr {[llength $sizes] - 1}]
-    if {$middle_step <= $trunk_step && $middle_step < $last} {
-      incr middle_step
-      [dict get $chain middle] swapMaster [[ord::get_db] findMaster [lindex $sizes $middle_step]]
-    } elseif {$trunk_step < $last} {
-      incr trunk_step
-      [dict get $chain trunk] swapMaster [[ord::get_db] findMaster [lindex $sizes $trunk_step]]
-    } else {
-      set trunk [dict get $chain trunk]
-      set middle [dict get $chain middle]
-      set count [dict get $chain delays]
-      lassign [pin_xy [$trunk findITerm Y]] x y
-      # The new buffer goes in just ahead of the middle buffer, so the delay buffers form a chain.
-      set delay [add_buffer tile_clock_delay_${earliest}_$count $delay_size [[$middle findITerm A] getNet] $x $y]
-      [$middle findITerm A] disconnect
-      [$middle findITerm A] connect [[$delay findITerm Y] getNet]
-      dict set chain delays [expr {$count + 1}]
-      set middle_step [lsearch -exact $sizes $delay_size]
-      set trunk_step $middle_step
-      $middle swapMaster [[ord::get_db] findMaster $delay_size]
-      $trunk swapMaster [[ord::get_db] findMaster $delay_size]
-    }
-    dict set chain step [list $middle_step $trunk_step]
-    lset chains $earliest $chain
-  }
-  estimate_parasitics -placement
-  foreach chain $chains {
-    set line [format "TILE CLOCK BALANCE: trunk %s, %d delay buffers, middle %s," \
-      [[[dict get $chain trunk] getMaster] getName] [dict get $chain delays] [[[dict get $chain middle] getMaster] getName]]
-    foreach tile [dict get $chain tiles] {
-      append line [format " %s pin %.1f ps" $tile [arrival $tile/clk]]
-    }
-    puts $line
-  }
+  balance $chains
 }
 
 # REGISTER TREE OFFSET
 # The branch's three buffers and its longest wires bring the tile pins later than the tree builder
 # planned, so the tiles' registers would be clocked after the top's. Buffers go in ahead of the root
-# of the top's register tree, one at a time, while that brings the two means closer.
-proc tile_clock::offset_registers {} {
-  variable delay_size
+# of the top's register tree, or come out again where the registers lie late, one at a time, while
+# that brings the two means closer.
+proc tile_clock::register_chain {} {
   set block [ord::get_db_block]
   set port [$block findBTerm clk]
   if {$port eq "NULL"} {
     error "tile clock: no clk port"
   }
   set port_net [$port getNet]
-  set tile_root [[[[[$block findInst tile_clock_trunk_0] findITerm A] getNet] getFirstOutput] getInst]
+  set trunk [$block findInst tile_clock_trunk_0]
+  if {$trunk eq "NULL"} {
+    error "tile clock: no tile clock branch"
+  }
+  set tile_root [[[[$trunk findITerm A] getNet] getFirstOutput] getInst]
   set roots [lmap iterm [$port_net getITerms] {
     expr {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root ? $iterm : [continue]}
   }]
   if {[llength $roots] != 1} {
     error "tile clock: expected one register tree root on the clk port's net, found [llength $roots]"
   }
-  set root [lindex $roots 0]
-  set count 0
-  estimate_parasitics -placement
+  # The delay buffers from the port on.
+  set chain {}
+  set iterm [lindex $roots 0]
+  while {[string match clk_register_delay_* [[$iterm getInst] getName]]} {
+    lappend chain [$iterm getInst]
+    set loads [lmap load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      expr {[$load isInputSignal] ? $load : [continue]}
+    }]
+    if {[llength $loads] != 1} {
+      error "tile clock: [[$iterm getInst] getName] drives [llength $loads] inputs"
+    }
+    set iterm [lindex $loads 0]
+  }
+  return [list $port_net $chain [lindex $roots 0]]
+}
+
+proc tile_clock::add_register_delay {} {
+  variable delay_size
+  lassign [register_chain] port_net chain head
+  set index 0
+  while {[[ord::get_db_block] findInst clk_register_delay_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [pin_xy $head] x y
+  set buffer [add_buffer clk_register_delay_$index $delay_size $port_net $x $y]
+  $head disconnect
+  $head connect [[$buffer findITerm Y] getNet]
+}
+
+proc tile_clock::remove_register_delay {} {
+  lassign [register_chain] port_net chain head
+  if {![llength $chain]} {
+    return 0
+  }
+  set head [lindex $chain 0]
+  set net [[$head findITerm Y] getNet]
+  set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $load disconnect
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $net
+  $load connect $port_net
+  return 1
+}
+
+proc tile_clock::offset_registers {} {
+  variable estimate
+  {*}$estimate
   lassign [register_arrivals] top tiles
-  puts [format "REGISTER TREE OFFSET: top registers %.1f ps, tile registers %.1f ps" $top $tiles]
-  while {$count < 12} {
-    lassign [pin_xy $root] x y
-    set buffer [add_buffer clk_register_delay_$count $delay_size $port_net $x $y]
-    $root disconnect
-    $root connect [[$buffer findITerm Y] getNet]
-    estimate_parasitics -placement
+  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
+    [llength [lindex [register_chain] 1]] $top $tiles]
+  for {set round 0} {$round < 12} {incr round} {
+    if {$tiles > $top} {
+      add_register_delay
+    } elseif {![remove_register_delay]} {
+      break
+    }
+    {*}$estimate
     lassign [register_arrivals] new_top new_tiles
     if {abs($new_tiles - $new_top) >= abs($tiles - $top)} {
-      # No nearer: take the buffer out again.
-      $root disconnect
-      $root connect $port_net
-      set net [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
+      # No nearer: undo the step.
+      if {$tiles > $top} {
+        remove_register_delay
+      } else {
+        add_register_delay
+      }
       break
     }
     set top $new_top
     set tiles $new_tiles
-    set root [$buffer findITerm A]
-    incr count
   }
-  estimate_parasitics -placement
+  {*}$estimate
   puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
-    $count {*}[register_arrivals]]
+    [llength [lindex [register_chain] 1]] {*}[register_arrivals]]
+}
+
+# REBALANCE
+# The repair stage after the global route reads the branch back from the database by its names and
+# balances it again on the global route's parasitics, whose detours the placement's estimate lacks.
+proc tile_clock::rebalance {} {
+  variable sizes
+  set block [ord::get_db_block]
+  set chains {}
+  for {set i 0} {[$block findInst tile_clock_trunk_$i] ne "NULL"} {incr i} {
+    set trunk [$block findInst tile_clock_trunk_$i]
+    set middle [$block findInst tile_clock_middle_$i]
+    if {$middle eq "NULL"} {
+      error "tile clock: group $i has no middle buffer"
+    }
+    set delays {}
+    set driver [[[$middle findITerm A] getNet] getFirstOutput]
+    while {[string match tile_clock_delay_* [[$driver getInst] getName]]} {
+      set delays [linsert $delays 0 [$driver getInst]]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {[$driver getInst] ne $trunk} {
+      error "tile clock: the middle buffer of group $i does not hang on its trunk"
+    }
+    set tiles {}
+    foreach iterm [[[$middle findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set name [[$iterm getInst] getName]
+        if {![regexp {^tile_clock_(u_tile_\d+)$} $name -> tile]} {
+          error "tile clock: the middle buffer of group $i drives $name"
+        }
+        lappend tiles $tile
+      }
+    }
+    set steps [lmap inst [list $middle $trunk] {lsearch -exact $sizes [[$inst getMaster] getName]}]
+    lappend chains [dict create trunk $trunk middle $middle tiles $tiles step $steps delay_insts $delays]
+  }
+  if {![llength $chains]} {
+    error "tile clock: no tile clock branch to balance"
+  }
+  balance $chains
+  offset_registers
+}
+
+# BALANCE
+proc tile_clock::balance {chains} {
+  variable sizes
+  variable balance_tolerance
+  variable estimate
+  # The group whose pins come latest with every buffer at its largest size sets the target. Each
+  # other group then takes the setting nearest the target from an ordered list: no delay buffer,
+  # then one to three of them ahead of the middle buffer, and for each count the middle and trunk
+  # buffers going down in size by turns. Later settings clock the pins later, so a binary search on
+  # the list finds the first that reaches the target within the tolerance, and it or the one
+  # before it is kept, whichever lies nearer.
+  for {set i 0} {$i < [llength $chains]} {incr i} {
+    lset chains $i [apply_setting [lindex $chains $i] $i {0 0 0}]
+  }
+  set arrivals [lmap chain $chains {chain_arrival $chain}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  puts [format "TILE CLOCK TARGET: %.1f ps, groups at their largest sizes %s" $target \
+    [join [lmap value $arrivals {format %.1f $value}] {, }]]
+  set last [expr {[llength $sizes] - 1}]
+  set settings {}
+  for {set delays 0} {$delays <= 3} {incr delays} {
+    for {set k 0} {$k <= 2 * $last} {incr k} {
+      lappend settings [list $delays [expr {($k + 1) / 2}] [expr {$k / 2}]]
+    }
+  }
+  for {set i 0} {$i < [llength $chains]} {incr i} {
+    if {$target - [lindex $arrivals $i] <= $balance_tolerance} {
+      continue
+    }
+    set chain [lindex $chains $i]
+    set low 0
+    set high [expr {[llength $settings] - 1}]
+    set found {}
+    while {$low <= $high} {
+      set middle_index [expr {($low + $high) / 2}]
+      set chain [apply_setting $chain $i [lindex $settings $middle_index]]
+      set arrival [chain_arrival $chain]
+      puts [format "TILE CLOCK SEARCH: group %d, setting %s, %.1f ps" $i [lindex $settings $middle_index] $arrival]
+      if {$arrival >= $target - $balance_tolerance} {
+        set found [list $middle_index $arrival]
+        set high [expr {$middle_index - 1}]
+      } else {
+        set low [expr {$middle_index + 1}]
+      }
+    }
+    if {$found eq {}} {
+      error "tile clock: group $i cannot be slowed to the target of $target ps"
+    }
+    lassign $found index arrival
+    set chain [apply_setting $chain $i [lindex $settings $index]]
+    if {$index > 0 && $arrival - $target > $balance_tolerance} {
+      set chain [apply_setting $chain $i [lindex $settings [expr {$index - 1}]]]
+      set before [chain_arrival $chain]
+      if {abs($before - $target) >= abs($arrival - $target)} {
+        set chain [apply_setting $chain $i [lindex $settings $index]]
+      }
+    }
+    lset chains $i $chain
+  }
+  {*}$estimate
+  foreach chain $chains {
+    set line [format "TILE CLOCK BALANCE: trunk %s, %d delay buffers, middle %s," \
+      [[[dict get $chain trunk] getMaster] getName] [llength [dict get $chain delay_insts]] \
+      [[[dict get $chain middle] getMaster] getName]]
+    foreach tile [dict get $chain tiles] {
+      append line [format " %s pin %.1f ps" $tile [arrival $tile/clk]]
+    }
+    puts $line
+  }
+  return $chains
 }
