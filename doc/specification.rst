@@ -694,6 +694,26 @@ budgets are 380 ps on ``in_valid`` and ``in_data``, 520 ps on ``in_ready`` and t
 2.2 ns on the ring ports, ``ring_rst_n`` included. ``clk`` and ``ring_clk`` are asynchronous, and the
 only paths between them are the level synchronizers.
 
+The tiles' clock pins hang on a branch of the top's tree of their own. The tree builder's branch
+drove tiles 1, 3, 5 and 7 from one buffer over about 320 um of M6 and M7, which clocked tile 1's pin
+108 ps after tile 4's once routed and extracted, with 387 ps of slew, where the tree stage's estimate
+read 32 ps (run r29). The tree stage therefore builds the branch again below its root. Tile pins
+within 40 um of each other form a group: tiles 1 and 3, 0 and 4, and 2 and 6 across spine A, and
+tiles 5 and 7 each on its own at the spine C band. Each group gets a trunk buffer beside the root, a
+middle buffer halfway, in the nearest row, and a driver beside each pin. The groups are balanced on
+the estimate by the sizes of their trunk and middle buffers and by delay buffers ahead of the middle
+one, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
+registers to that at the tiles' registers, which is the tile pin's arrival plus the insertion delay
+of the tile's view. The repair stage on the global route balances both again by size alone, since a
+new net has no route there.
+
+The tile's timing views are written from its routed database, one corner a session, with the
+extracted wires read back into timing. Up to run r30 they were written without them, because the
+extraction alone does not annotate timing: the clock-to-output of ``res_count[1]`` then read 359 ps
+at SS against 509 ps, the hold time of ``blk_data`` 161 ps against 214 ps, and the insertion delay
+259 ps against 303 ps. The top was placed, repaired and signed off against those views until then,
+and flat timing, which reads the tile's netlist and SPEF, showed the difference.
+
 The input stage's select registers take ``clk`` from the net ahead of their leaf buffer, one buffer
 earlier than the other registers, because they start the top's longest paths, through the group bus
 to the tiles and the output stage, and their own inputs have over 230 ps of setup slack (runs r22 and

@@ -339,7 +339,10 @@ proc tile_clock::offset_registers {} {
   lassign [register_arrivals] top tiles
   puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
     [llength [lindex [register_chain] 1]] $top $tiles]
-  for {set round 0} {$round < 12} {incr round} {
+  # A buffer moves the top's mean by about 25 ps at SS; after each step the step's own effect
+  # counts. The loop stops within half a step, so it never takes a step back.
+  set effect 25.0
+  for {set round 0} {$round < 12 && abs($tiles - $top) > $effect / 2} {incr round} {
     if {$tiles > $top} {
       add_register_delay
     } elseif {![remove_register_delay]} {
@@ -347,28 +350,50 @@ proc tile_clock::offset_registers {} {
     }
     {*}$estimate
     lassign [register_arrivals] new_top new_tiles
-    if {abs($new_tiles - $new_top) >= abs($tiles - $top)} {
-      # No nearer: undo the step.
-      if {$tiles > $top} {
-        remove_register_delay
-      } else {
-        add_register_delay
-      }
-      break
-    }
+    set effect [expr {max(2.0, abs($new_top - $top))}]
     set top $new_top
     set tiles $new_tiles
   }
-  {*}$estimate
   puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
-    [llength [lindex [register_chain] 1]] {*}[register_arrivals]]
+    [llength [lindex [register_chain] 1]] $top $tiles]
+}
+
+# On the global route no cell is added or removed, since a new net has no route there: the register
+# tree's delay buffers all take the one size that brings the two means nearest.
+proc tile_clock::resize_register_delays {} {
+  variable sizes
+  variable estimate
+  set chain [lindex [register_chain] 1]
+  if {![llength $chain]} {
+    puts "REGISTER TREE OFFSET: no delay buffers ahead of the register tree to resize"
+    return
+  }
+  set best {}
+  foreach size $sizes {
+    foreach inst $chain {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    {*}$estimate
+    lassign [register_arrivals] top tiles
+    if {$best eq {} || abs($tiles - $top) < [lindex $best 0]} {
+      set best [list [expr {abs($tiles - $top)}] $size $top $tiles]
+    }
+  }
+  lassign $best gap size top tiles
+  foreach inst $chain {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+  }
+  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree at %s, top registers %.1f ps, tile registers %.1f ps" \
+    [llength $chain] $size $top $tiles]
 }
 
 # REBALANCE
 # The repair stage after the global route reads the branch back from the database by its names and
 # balances it again on the global route's parasitics, whose detours the placement's estimate lacks.
+# It only resizes: each group keeps its delay buffers, and the register tree its own.
 proc tile_clock::rebalance {} {
   variable sizes
+  variable estimate
   set block [ord::get_db_block]
   set chains {}
   for {set i 0} {[$block findInst tile_clock_trunk_$i] ne "NULL"} {incr i} {
@@ -402,12 +427,13 @@ proc tile_clock::rebalance {} {
   if {![llength $chains]} {
     error "tile clock: no tile clock branch to balance"
   }
-  balance $chains
-  offset_registers
+  balance $chains 1
+  resize_register_delays
+  {*}$estimate
 }
 
 # BALANCE
-proc tile_clock::balance {chains} {
+proc tile_clock::balance {chains {resize_only 0}} {
   variable sizes
   variable balance_tolerance
   variable estimate
@@ -418,7 +444,8 @@ proc tile_clock::balance {chains} {
   # the list finds the first that reaches the target within the tolerance, and it or the one
   # before it is kept, whichever lies nearer.
   for {set i 0} {$i < [llength $chains]} {incr i} {
-    lset chains $i [apply_setting [lindex $chains $i] $i {0 0 0}]
+    set delays [expr {$resize_only ? [llength [dict get [lindex $chains $i] delay_insts]] : 0}]
+    lset chains $i [apply_setting [lindex $chains $i] $i [list $delays 0 0]]
   }
   set arrivals [lmap chain $chains {chain_arrival $chain}]
   set target [tcl::mathfunc::max {*}$arrivals]
@@ -436,6 +463,13 @@ proc tile_clock::balance {chains} {
       continue
     }
     set chain [lindex $chains $i]
+    if {$resize_only} {
+      set delays [llength [dict get $chain delay_insts]]
+      set settings {}
+      for {set k 0} {$k <= 2 * $last} {incr k} {
+        lappend settings [list $delays [expr {($k + 1) / 2}] [expr {$k / 2}]]
+      }
+    }
     set low 0
     set high [expr {[llength $settings] - 1}]
     set found {}
@@ -450,6 +484,14 @@ proc tile_clock::balance {chains} {
       } else {
         set low [expr {$middle_index + 1}]
       }
+    }
+    if {$found eq {} && $resize_only} {
+      # Without new delay buffers the slowest setting is the nearest.
+      set index [expr {[llength $settings] - 1}]
+      set chain [apply_setting $chain $i [lindex $settings $index]]
+      set found [list $index [chain_arrival $chain]]
+      puts [format "TILE CLOCK SEARCH: group %d stays %.1f ps short of the target at its smallest sizes" $i \
+        [expr {$target - [lindex $found 1]}]]
     }
     if {$found eq {}} {
       error "tile clock: group $i cannot be slowed to the target of $target ps"
