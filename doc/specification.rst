@@ -704,8 +704,8 @@ middle buffer halfway, in the nearest row, and a driver beside each pin. The gro
 the estimate by the sizes of their trunk and middle buffers and by delay buffers ahead of the middle
 one, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
 registers to that at the tiles' registers, which is the tile pin's arrival plus the insertion delay
-of the tile's view. The repair stage on the global route balances both again by size alone, since a
-new net has no route there.
+of the tile's view. The global route stage after the tree balances both again on its own parasitics,
+by size alone, since a new net has no route there.
 
 The tile's timing views are written from its routed database, one corner a session, with the
 extracted wires read back into timing. Up to run r30 they were written without them, because the

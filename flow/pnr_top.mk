@@ -87,12 +87,12 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb
-$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl FORCE
+$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl $(PNR)/top/tile_clock.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/route_global.odb: $(TOP)/route_global.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_global.tcl,$(TOP)/logs/route_global.log)
 
-$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(PNR)/top/corners.tcl $(PNR)/top/route_repair.tcl $(PNR)/top/tile_clock.tcl FORCE
+$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(PNR)/top/corners.tcl $(PNR)/top/route_repair.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/route_repair.odb: $(TOP)/route_repair.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)

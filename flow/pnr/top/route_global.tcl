@@ -33,11 +33,21 @@ $tile_master setType PAD
 global_route -verbose -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build_dir/congestion_route_global.rpt
 $tile_master setType BLOCK
-write_db $build_dir/route_global.odb
 
 estimate_parasitics -global_routing
 read_constraints_again
 report_tile_balance
+
+# TILE CLOCK ON THE GLOBAL ROUTE
+# The tiles' clock branch and the register tree's offset are balanced again on these parasitics
+# (tile_clock.tcl), by size alone. This session holds the global router's state: in the repair
+# stage's own session, resizing before repair_design stopped it with EST-0104 (r32's first tries).
+source [file dirname [info script]]/tile_clock.tcl
+set tile_clock::estimate {estimate_parasitics -global_routing}
+tile_clock::rebalance
+read_constraints_again
+report_tile_balance
+write_db $build_dir/route_global.odb
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end

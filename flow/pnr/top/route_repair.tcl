@@ -18,15 +18,6 @@ estimate_parasitics -global_routing
 read_constraints_again
 report_corners
 
-# TILE CLOCK ON THE GLOBAL ROUTE
-# The tiles' clock branch and the register tree's offset are balanced again on these parasitics
-# (tile_clock.tcl).
-source [file dirname [info script]]/tile_clock.tcl
-set tile_clock::estimate {estimate_parasitics -global_routing}
-tile_clock::rebalance
-read_constraints_again
-report_tile_balance
-
 repair_design
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 hold_block_inputs 1

@@ -388,7 +388,7 @@ proc tile_clock::resize_register_delays {} {
 }
 
 # REBALANCE
-# The repair stage after the global route reads the branch back from the database by its names and
+# The global route stage after the tree reads the branch back from the database by its names and
 # balances it again on the global route's parasitics, whose detours the placement's estimate lacks.
 # It only resizes: each group keeps its delay buffers, and the register tree its own.
 proc tile_clock::rebalance {} {
