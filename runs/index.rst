@@ -337,3 +337,16 @@ period, with placement parasitics unless a record says otherwise.
      - working tree after 53f413e
      - in_ready's cells below its pin: in_ready meets (+132 ps); setup misses by 2.1 ps into tile 3;
        the main flow takes the move
+   * - `r31 <r31_top_views_with_wires_tile_clock.rst>`_
+     - top
+     - sign-off (scratch build on r29's tile, its views written again with wires)
+     - -57.4 (extracted, after the ECO)
+     - -555.4
+     - +13.1 (FF)
+     - 3 (after the tree); 5 (routing stage)
+     - 2 router violations; drc passes
+     - 67,464 (with tiles)
+     - cab02ab
+     - views with wires and the tiles' clock branch built again: the tiles' clock spread falls from
+       102 to 42 ps; setup misses by 57.4 ps into tiles 1 and 3; the in_ready register misses port
+       skew
