@@ -704,8 +704,10 @@ middle buffer halfway, in the nearest row, and a driver beside each pin. The gro
 the estimate by the sizes of their trunk and middle buffers and by delay buffers ahead of the middle
 one, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
 registers to that at the tiles' registers, which is the tile pin's arrival plus the insertion delay
-of the tile's view. The global route stage after the tree balances both again on its own parasitics,
-by size alone, since a new net has no route there.
+of the tile's view. Balanced again by size on the global route after the tree, the branch spread
+more once extracted than without that step (50 ps in run r32 against 42 ps in run r31), because
+the groups slowed by small buffers on long nets grew most; it is balanced on the tree stage's
+estimate alone.
 
 The tile's timing views are written from its routed database, one corner a session, with the
 extracted wires read back into timing. Up to run r30 they were written without them, because the

@@ -87,7 +87,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb
-$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl $(PNR)/top/tile_clock.tcl FORCE
+$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/route_global.odb: $(TOP)/route_global.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_global.tcl,$(TOP)/logs/route_global.log)

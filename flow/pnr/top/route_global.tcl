@@ -38,15 +38,10 @@ estimate_parasitics -global_routing
 read_constraints_again
 report_tile_balance
 
-# TILE CLOCK ON THE GLOBAL ROUTE
-# The tiles' clock branch and the register tree's offset are balanced again on these parasitics
-# (tile_clock.tcl), by size alone. This session holds the global router's state: in the repair
-# stage's own session, resizing before repair_design stopped it with EST-0104 (r32's first tries).
-source [file dirname [info script]]/tile_clock.tcl
-set tile_clock::estimate {estimate_parasitics -global_routing}
-tile_clock::rebalance
-read_constraints_again
-report_tile_balance
+# The tiles' clock branch is not balanced again here. Run r32 did so by size on these parasitics,
+# and the extracted branch then spread 50 ps where r31's, balanced on the tree stage's estimate
+# alone, spread 42: the groups made slow with small buffers on long nets grew most (tiles 2 and 6,
+# 36 ps from this route to extraction), and setup fell from -57.4 to -86.5 ps.
 write_db $build_dir/route_global.odb
 report_corners
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end

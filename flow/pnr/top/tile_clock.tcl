@@ -388,9 +388,10 @@ proc tile_clock::resize_register_delays {} {
 }
 
 # REBALANCE
-# The global route stage after the tree reads the branch back from the database by its names and
-# balances it again on the global route's parasitics, whose detours the placement's estimate lacks.
-# It only resizes: each group keeps its delay buffers, and the register tree its own.
+# Reads the branch back from the database by its names and balances it again on the parasitics that
+# the estimate variable names, by size only: each group keeps its delay buffers, and the register
+# tree its own. The global route stage after the tree ran it in run r32, whose extracted branch
+# came out worse than without it (route_global.tcl), so no stage calls it now.
 proc tile_clock::rebalance {} {
   variable sizes
   variable estimate
