@@ -350,3 +350,15 @@ period, with placement parasitics unless a record says otherwise.
      - views with wires and the tiles' clock branch built again: the tiles' clock spread falls from
        102 to 42 ps; setup misses by 57.4 ps into tiles 1 and 3; the in_ready register misses port
        skew
+   * - `r32 <r32_top_tile_clock_global_route_balance.rst>`_
+     - top
+     - sign-off (scratch build, as r31)
+     - -86.5 (extracted, after the ECO)
+     - -626.6
+     - +16.0 (FF)
+     - 5 (after the tree); 11 (routing stage)
+     - 1 short and 2 spacing violations; lvs fails on the short
+     - 67,431 (with tiles)
+     - c2478f2
+     - the tiles' clock branch balanced again by size on the global route: the extracted spread
+       grows to 50 ps and setup to -86.5 ps, so the flow drops that step

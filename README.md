@@ -71,8 +71,9 @@ the view's latest register (303 ps after the pin at SS) where the tiles' registe
 after it on average; balancing against the tile's mean clock arrival is the next step. Flat timing
 also takes the ports' reference from the mean over the tiles' registers too, so the block input
 ports miss hold there by up to 29.4 ps at FF while the top's sign-off meets it by 13.1 ps. The tree
-stage's estimate and the global route disagree on the new branch by up to 31 ps, so the global
-route stage now balances it again by size, a step that no recorded run has yet. Two spacing violations
+stage's estimate and the global route disagree on the new branch by up to 31 ps, but balancing it
+again by size on the global route (run r32) spread it more once extracted (50 ps) and read setup
+-86.5 ps, with a short at the notch corner, so the flow balances on the estimate alone. Two spacing violations
 lie between notch port wires and the notch obstruction, 125 pins are over the slew limit (group bus
 repeaters at the end of long detoured wires), and the power plan reads 2.41% on VDD, 3.07% on VSS
 and 2.05% on VDD_CMP, worst among the block input repeaters at the notch corner of the spine C band
