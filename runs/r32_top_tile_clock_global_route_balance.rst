@@ -9,8 +9,7 @@ binary search over an ordered list of settings (delay buffers ahead of the middl
 middle and trunk buffers smaller by turns).
 
 It is a scratch build at ``THREADS=8 ALLOW_CONGESTION=1`` from commit c2478f2, on the same tile files
-and views as r31, the tree stage and global route at ``THREADS=6`` (neither depends on the thread
-count), then ``signoff run signoff/dcc_top.toml``. The own checks were started after sign-off and
+and views as r31 (the stages up to the repair after the global route at ``THREADS=6``), then ``signoff run signoff/dcc_top.toml``. The own checks were started after sign-off and
 stopped unfinished for lack of session time, so none of their results is recorded here.
 
 .. list-table::
