@@ -19,7 +19,7 @@ read the SPEF back, and a check fails the stage when a loaded driver has no para
 stage also builds the top's clock branch to the tiles again with short nets, since the tree
 builder's branch clocked tiles 1 and 3 about 160 ps after tiles 0 and 4 once routed.
 
-The last top run (r31, a scratch build of the top on r29's tile with its views written again) reads
+The better of the two top runs since then (r31, a scratch build of the top on r29's tile with its views written again; r32 tried a further balancing step and came out worse) reads
 SIGNOFF FAIL: setup misses by 57.4 ps at SS into tiles 1 and 3 (on the true views; r30 read -2.1 ps on
 views without wires), the port skew of the `in_ready` register and one clock slew fail, two routing
 violations lie at the notch edge, 125 pins are over the slew limit, and the static drop reads 2.41%
@@ -97,7 +97,8 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make place-tile    # the tile through global placement
     make groute-top    # the top through global route on the tile's views
     make final-tile    # the tile through clock tree, routing, ECO and GDS
-    make views-tile    # the routed tile's abstract and timing views, one corner a session
+    make views-tile    # the routed tile's abstract and timing views, one corner a session,
+                       # from its extracted wires
     make route-top     # the top through clock tree, global route, repair on the global
                        # route (a session of its own) and detailed route
     make route-eco-top # metal ECO on the routed top: slew and setup repair on the extracted
