@@ -74,7 +74,8 @@ $(TILE)/placed/dcc_tile.lef: $(TILE)/placed/views.hash
 	$(call openroad_stage,CORNER=SS VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_slow.log)
 	$(call openroad_stage,CORNER=TT VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_typical.log)
 	$(call openroad_stage,CORNER=FF VIEW_DIR=$(TILE)/placed $(TILE_ENV),$(PNR)/tile/abstract.tcl,$(TILE)/logs/abstract_fast.log)
-$(TILE)/placed/dcc_tile_slow.lib $(TILE)/placed/dcc_tile_typical.lib $(TILE)/placed/dcc_tile_fast.lib: \
+$(TILE)/placed/dcc_tile_slow.lib $(TILE)/placed/dcc_tile_typical.lib $(TILE)/placed/dcc_tile_fast.lib \
+  $(TILE)/placed/dcc_tile_slow.clock $(TILE)/placed/dcc_tile_typical.clock $(TILE)/placed/dcc_tile_fast.clock: \
   $(TILE)/placed/dcc_tile.lef
 
 # FLOORPLAN CHECK
@@ -152,14 +153,15 @@ $(TILE)/final.gds: $(TILE)/final.def
 
 # ROUTED VIEWS
 # The hand-off views of the routed tile, which the top reads. Each corner is written in a session of
-# its own.
+# its own, with the mean clock arrival at the tile's registers beside each timing view.
 $(TILE)/views.hash: $(TILE)/final.odb $(TILE_CONSTRAINTS) $(PNR)/tile/views.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TILE)/dcc_tile.lef: $(TILE)/views.hash
 	$(call openroad_stage,CORNER=SS $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_slow.log)
 	$(call openroad_stage,CORNER=TT $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_typical.log)
 	$(call openroad_stage,CORNER=FF $(TILE_ENV),$(PNR)/tile/views.tcl,$(TILE)/logs/views_fast.log)
-$(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib: $(TILE)/dcc_tile.lef
+$(TILE)/dcc_tile_slow.lib $(TILE)/dcc_tile_typical.lib $(TILE)/dcc_tile_fast.lib \
+  $(TILE)/dcc_tile_slow.clock $(TILE)/dcc_tile_typical.clock $(TILE)/dcc_tile_fast.clock: $(TILE)/dcc_tile.lef
 
 # TOP LEVEL
 include flow/pnr_top.mk

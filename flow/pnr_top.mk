@@ -2,9 +2,11 @@
 # The top reads the tile's abstract and timing views from TILE_VIEW_DIR: the routed tile's views in
 # build/dcc_tile by default, or the placed tile's in build/dcc_tile/placed for early floorplan work.
 TILE_VIEW_DIR ?= $(TILE)
+TOP_CORNERS = $(PNR)/top/corners.tcl $(PNR)/top/layer_rc.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TILE_VIEW_DIR)/dcc_tile.lef \
   TILE_LIB=$(TILE_VIEW_DIR)/dcc_tile_slow.lib TILE_VIEW_DIR=$(TILE_VIEW_DIR) POWER_TOML=$(POWER_TOML)
-TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib
+TILE_VIEWS_USED = $(TILE_VIEW_DIR)/dcc_tile.lef $(TILE_VIEW_DIR)/dcc_tile_slow.lib $(TILE_VIEW_DIR)/dcc_tile_fast.lib \
+  $(TILE_VIEW_DIR)/dcc_tile_slow.clock $(TILE_VIEW_DIR)/dcc_tile_fast.clock
 
 .PHONY: floorplan-top place-top groute-top images-top tile-capacity cts-top route-top route-eco-top eco-top views-top final-top
 
@@ -71,7 +73,7 @@ tile-capacity:
 
 # CLOCK TREE
 cts-top: $(TOP)/cts.odb
-$(TOP)/cts.hash: $(TOP)/place.odb $(TOP_CONSTRAINTS) $(TILE_VIEWS_USED) $(PNR)/top/corners.tcl $(PNR)/top/cts.tcl $(PNR)/top/tile_clock.tcl \
+$(TOP)/cts.hash: $(TOP)/place.odb $(TOP_CONSTRAINTS) $(TILE_VIEWS_USED) $(TOP_CORNERS) $(PNR)/top/cts.tcl $(PNR)/top/tile_clock.tcl \
   $(PNR)/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/cts.odb: $(TOP)/cts.hash
@@ -87,27 +89,37 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb
-$(TOP)/route_global.hash: $(TOP)/cts.odb $(PNR)/top/corners.tcl $(PNR)/top/route_global.tcl FORCE
+$(TOP)/route_global.hash: $(TOP)/cts.odb $(TOP_CORNERS) $(PNR)/top/route_global.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/route_global.odb: $(TOP)/route_global.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_global.tcl,$(TOP)/logs/route_global.log)
 
-$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(PNR)/top/corners.tcl $(PNR)/top/route_repair.tcl FORCE
+$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(TOP_CORNERS) $(PNR)/top/route_repair.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/route_repair.odb: $(TOP)/route_repair.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)
 
-$(TOP)/route.hash: $(TOP)/route_repair.odb $(PNR)/top/corners.tcl $(PNR)/top/route.tcl FORCE
+$(TOP)/route.hash: $(TOP)/route_repair.odb $(TOP_CORNERS) $(PNR)/top/route.tcl FORCE
 	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+
+# WIRE PARASITICS
+# layer_rc.tcl, which every stage from the tree on reads, is fitted to a routed top's extracted wires:
+# make correlate-rc-top RC_RUN=<run> on a build that holds final.odb and final.spef. It is committed,
+# and no stage writes it, so that a build never depends on its own result.
+RC_RUN ?= this build
+.PHONY: correlate-rc-top
+correlate-rc-top:
+	$(call openroad_stage,RC_DB=$(TOP)/final.odb RC_SPEF=$(TOP)/final.spef RC_CSV=$(TOP)/layer_rc.csv $(TOP_ENV),$(PNR)/top/correlate_rc.tcl,$(TOP)/logs/correlate_rc.log)
+	python3 $(PNR)/top/fit_layer_rc.py $(TOP)/layer_rc.csv "the routed and extracted top of $(RC_RUN)" $(PNR)/top/layer_rc.tcl
 
 # METAL ECO
 # Routing violations, and slew misses that extraction shows, are mended on the routed database: new
 # and resized cells are legalized with the rest locked, and only their nets and the marked nets are
 # routed again (route_eco.tcl). The extraction runs in a session of its own.
 route-eco-top: $(TOP)/route_eco.odb
-$(TOP)/route_eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/extract.tcl \
+$(TOP)/route_eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)/top/extract.tcl \
   $(PNR)/top/route_eco.tcl FORCE
 	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
 $(TOP)/route_eco.odb: $(TOP)/route_eco.hash
@@ -121,7 +133,7 @@ $(TOP)/route_eco.odb: $(TOP)/route_eco.hash
 TOP_METAL_ECO ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_METAL_ECO)),route_eco,route)
 eco-top: $(TOP)/eco.odb
-$(TOP)/eco.hash: $(TOP)/$(TOP_ROUTED).odb $(TOP_CONSTRAINTS) $(PNR)/top/corners.tcl $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
+$(TOP)/eco.hash: $(TOP)/$(TOP_ROUTED).odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
   $(PNR)/eco_apply.tcl FORCE
 	@$(STAMP) $@ -t "routed=$(TOP_ROUTED)" $(filter-out FORCE,$^)
 $(TOP)/eco.odb: $(TOP)/eco.hash
@@ -130,7 +142,7 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 
 # FINAL DATABASE
 final-top: $(TOP)/final.odb $(TOP)/final.gds
-$(TOP)/final.hash: $(TOP)/eco.odb $(PNR)/top/corners.tcl $(PNR)/top/finish.tcl FORCE
+$(TOP)/final.hash: $(TOP)/eco.odb $(TOP_CORNERS) $(PNR)/top/finish.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/finish.tcl,$(TOP)/logs/finish.log)

@@ -23,6 +23,22 @@ check_view_annotation
 # clock-to-output and not the slowest one.
 write_timing_model -library_name dcc_tile_$view -cell_name dcc_tile $build_dir/dcc_tile_$view.lib
 
+# MEAN REGISTER CLOCK ARRIVAL
+# The view's clock-tree path is the latest register's arrival, but the tile's port budgets, and so
+# the top's balance against the tile, count from the mean arrival at its registers, which lay about
+# 45 ps earlier at SS in r29's routed tile (258 against 303 ps). It is written beside the view, for
+# the top's clock tree stage to read.
+set mean [mean_clock_arrival clk]
+if {$mean <= 0} {
+  error "views: no clock arrival at the tile's registers"
+}
+set clock_file [open $build_dir/dcc_tile_$view.clock w]
+puts $clock_file "# Written by the tile's views stage (flow/pnr/tile/views.tcl) from the routed tile and its"
+puts $clock_file "# extracted wires at $corner: the mean clock arrival at the tile's registers after its clock pin, in ps."
+puts $clock_file [format "mean_register_clock_arrival %.2f" $mean]
+close $clock_file
+puts [format "MEAN REGISTER CLOCK ARRIVAL: %.2f ps at %s" $mean $corner]
+
 # ABSTRACT
 if {$view eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/dcc_tile.lef

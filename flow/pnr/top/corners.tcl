@@ -1,4 +1,5 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set top_script_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 set tile_view_dir $::env(TILE_VIEW_DIR)
 
@@ -108,14 +109,31 @@ proc tile_insertion_delay {scene} {
   return [expr {([lindex $delays 1] + [lindex $delays 2]) / 2}]
 }
 
-# Clock arrival at the top's registers against that at each tile's registers
-# (its clock pin plus its insertion delay), in ps. The signoff procedures that
-# the constraints source give both.
+# The mean clock arrival at the tile's registers after its clock pin, in ps, which the tile's views
+# stage writes beside each timing view. The tiles are balanced against the top with it, since the
+# tile's port budgets count from it. The view's insertion delay is its latest register: 303 ps at SS
+# in r29's routed tile, where the mean lay at about 258 ps, and a top balanced with the insertion
+# delay clocked its registers 54 to 97 ps after the tiles' (run r31, flat timing).
+proc tile_register_arrival {scene} {
+  set path $::tile_view_dir/dcc_tile_$scene.clock
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^mean_register_clock_arrival (-?[0-9]+(\.[0-9]+)?)$} $text -> value]} {
+    error "no mean_register_clock_arrival line in $path"
+  }
+  return $value
+}
+
+# Clock arrival at the top's registers against the mean at each tile's
+# registers (its clock pin plus the tile's mean register arrival), in ps. The
+# signoff procedures that the constraints source give the top's mean and the
+# pins' arrivals.
 proc report_tile_balance {} {
   foreach scene {slow fast} {
-    set delay [tile_insertion_delay $scene]
+    set delay [tile_register_arrival $scene]
     set mean [mean_clock_arrival clk $scene]
-    set line [format "TILE CLOCK %s: top registers %.0f ps, tile insertion %.0f ps, tile registers" $scene $mean $delay]
+    set line [format "TILE CLOCK %s: top registers %.0f ps, tile mean register arrival %.0f ps after the pin, tile registers" $scene $mean $delay]
     foreach tile [lsort [lmap cell [get_cells u_tile_*] {get_full_name $cell}]] {
       set arrival [::clock_arrival::at_vertex [lindex [[get_pins $tile/clk] vertices] 0] rise]
       set pin [sta::time_sta_ui [dict get $arrival clk $scene]]
@@ -123,6 +141,16 @@ proc report_tile_balance {} {
     }
     puts $line
   }
+}
+
+# WIRE PARASITICS
+# The platform's layer values, then this design's own (layer_rc.tcl), which a fit of the routed top's
+# extracted wires gives. With the platform's, the global route after repair read setup +1.7 ps and
+# the extracted top -243.8 ps (run r31); the group bus nets' wires carry 0.19 to 0.23 fF/um once
+# extracted, against 0.15 to 0.19 in the platform's values.
+proc top_layer_rc {} {
+  source $::platform_dir/setRC.tcl
+  source [file join $::top_script_dir layer_rc.tcl]
 }
 
 proc report_corners {} {

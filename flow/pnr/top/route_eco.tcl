@@ -13,7 +13,7 @@ read_db $build_dir/route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+top_layer_rc
 set_wire_rc -signal -layer M6
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells

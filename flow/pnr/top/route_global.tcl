@@ -4,7 +4,7 @@ source [file dirname [info script]]/../checks.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+top_layer_rc
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 

@@ -10,7 +10,7 @@ source [file dirname [info script]]/../checks.tcl
 read_db $build_dir/route_global.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+top_layer_rc
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
