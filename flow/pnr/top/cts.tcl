@@ -3,7 +3,7 @@ source [file dirname [info script]]/../checks.tcl
 
 read_db $build_dir/place.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+top_layer_rc
 # The top's long nets run on M6 and M7 over the tiles, so signal wires are
 # estimated with M6's resistance, not the platform's average of the lower
 # layers, which put a repeater every few tens of um on the buses.
@@ -25,6 +25,8 @@ set_wire_rc -clock -layer M5
 set placed_view [string match */placed [file normalize $tile_view_dir]]
 puts [format "TILE CLOCK: insertion delay %.0f ps in the slow view, %.0f ps in the fast view%s" \
   [tile_insertion_delay slow] [tile_insertion_delay fast] [expr {$placed_view ? ", not used (placed tile)" : ""}]]
+puts [format "TILE CLOCK: mean register arrival %.0f ps after the pin in the slow view, %.0f ps in the fast view" \
+  [tile_register_arrival slow] [tile_register_arrival fast]]
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -77,20 +79,56 @@ puts "LEAF SPANS: $moved sinks moved to a nearer leaf buffer"
 # The input stage's select registers start the top's longest paths, through
 # their fanout trees, the group bus and the output stage, and their leaf
 # buffers clocked them 86 ps after the output stage's registers (run r22).
-# Each is clocked from the net ahead of its leaf buffer, one buffer earlier.
-# Their own inputs had over 230 ps of setup slack in that run.
+# Their own inputs had over 230 ps of setup slack in that run. Each is
+# clocked one tree level earlier, by a buffer of its own beside it that the
+# net ahead of its leaf buffer's driver feeds. Hung on the net ahead of the
+# leaf buffer itself, among that net's other loads, one of them saw 60.9 ps of
+# clock slew at TT against the 60 ps limit (run r31).
 set early 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match {u_input.beat*_select*} [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {[string match clkbuf_leaf_* [$driver getName]]} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set feed [[$driver findITerm A] getNet]
+  set block [ord::get_db_block]
+  set name clk_select_[incr early]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   $clock_pin disconnect
-  $clock_pin connect [[$leaf findITerm A] getNet]
-  incr early
+  $clock_pin connect $net
 }
-puts "SELECT REGISTERS: $early clocked one tree level earlier"
+global_connect
+puts "SELECT REGISTERS: $early clocked one tree level earlier, each by a buffer of its own"
+
+# PORT REGISTER AT THE NOTCH
+# The control stage's ready register, which drives in_ready, and the core reset synchronizer sit at
+# the east end of the spine C band, and their leaf buffer hangs on a level of the tree in spine A,
+# about 130 um away. Through it the ready register was clocked 58.0 ps after the mean against the
+# 47.2 ps that the port registers may lie from it (run r31). Its leaf buffer is fed one level
+# earlier.
+set ready [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match {u_control.in_ready*} [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+}]
+if {[llength $ready] != 1} {
+  error "PORT REGISTER: [llength $ready] ready registers found, one expected"
+}
+set leaf [[[[lindex $ready 0] findITerm CLK] getNet] getFirstOutput]
+set parent [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+set feed [[[$parent getInst] findITerm A] getNet]
+[[$leaf getInst] findITerm A] disconnect
+[[$leaf getInst] findITerm A] connect $feed
+puts "PORT REGISTER: [[$leaf getInst] getName] fed from [$feed getName], ahead of [[$parent getInst] getName]"
 
 estimate_parasitics -placement
 detailed_placement

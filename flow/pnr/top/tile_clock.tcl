@@ -12,10 +12,11 @@
 #   pins, and a driver buffer at each pin, all placed in rows (the channels between the tiles
 #   have none, so a point over a tile moves to the nearest row);
 # - every path from the root to a tile pin thus has three buffers, and each group but the latest
-#   takes smaller trunk and middle buffers, or delay buffers ahead of its middle buffer, until its
-#   pins lie within the balance tolerance of the latest group's on the estimate;
-# - the tiles' registers then lie later than the top's, so buffers go in ahead of the top's
-#   register tree until the two means meet (offset_registers).
+#   takes delay buffers beside the root, ahead of its trunk buffer, of the count and size that bring
+#   its pins nearest the latest group's on the estimate;
+# - the tiles' registers (each pin plus the tile's mean register arrival, which the tile's views
+#   stage writes) then lie later than the top's, so buffers go in ahead of the top's register tree
+#   until the two means meet (offset_registers).
 # The estimate of short nets stays nearer their extracted delay than that of the long net did. The
 # tree stage logs the branches, the balance and the offset.
 
@@ -26,8 +27,9 @@ namespace eval tile_clock {
     BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   variable driver_size BUFx12f_ASAP7_75t_L
   variable delay_size BUFx4_ASAP7_75t_L
-  # The parasitics that the balance reads: the placement's estimate in the tree stage, the global
-  # route's in the repair stage that follows it.
+  variable max_delays 8
+  variable register_lead 30.0
+  # The parasitics that the balance reads: the placement's estimate in the tree stage.
   variable estimate {estimate_parasitics -placement}
 }
 
@@ -122,12 +124,12 @@ proc tile_clock::arrival {pin_name} {
   return [sta::time_sta_ui [dict get $arrival clk slow]]
 }
 
-# The top's registers and each tile's (its pin plus the view's insertion delay), slow corner, in ps.
+# The top's registers and each tile's (its pin plus the tile's mean register arrival), slow corner, in ps.
 proc tile_clock::register_arrivals {} {
   set pin_name [lindex [lmap cell [get_cells u_tile_*] {get_full_name $cell}] 0]/clk
   arrival $pin_name
   set top [mean_clock_arrival clk slow]
-  set delay [tile_insertion_delay slow]
+  set delay [tile_register_arrival slow]
   set tiles [lmap cell [get_cells u_tile_*] {expr {[arrival [get_full_name $cell]/clk] + $delay}}]
   return [list $top [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
 }
@@ -139,41 +141,44 @@ proc tile_clock::chain_arrival {chain} {
   return [tcl::mathfunc::max {*}[lmap tile [dict get $chain tiles] {arrival $tile/clk}]]
 }
 
-# A setting is the number of delay buffers ahead of the middle buffer and the size steps of the
-# middle and trunk buffers.
+# A setting is the number of delay buffers ahead of the trunk buffer and the size step of those
+# delay buffers. They stand beside the root and drive short nets, so the estimate of their delay
+# stays near the extracted one, while the trunk and middle buffers, which drive the long nets, keep
+# the largest size. Balanced by the trunk and middle buffers' sizes and by BUFx4 delay buffers that
+# drove the long net to the middle buffer, the groups slowed with small buffers on long nets grew
+# most from the estimate to extraction (runs r31 and r32).
 proc tile_clock::apply_setting {chain index setting} {
   variable sizes
-  variable delay_size
-  lassign $setting delays middle_step trunk_step
+  lassign $setting delays size_step
   set trunk [dict get $chain trunk]
-  set middle [dict get $chain middle]
   set chain_delays [dict get $chain delay_insts]
   while {[llength $chain_delays] < $delays} {
-    lassign [pin_xy [$trunk findITerm Y]] x y
     set number 0
     while {[[ord::get_db_block] findInst tile_clock_delay_${index}_$number] ne "NULL"} {
       incr number
     }
     set name tile_clock_delay_${index}_$number
-    set delay [add_buffer $name $delay_size [[$middle findITerm A] getNet] $x $y]
-    [$middle findITerm A] disconnect
-    [$middle findITerm A] connect [[$delay findITerm Y] getNet]
+    lassign [dict get $chain root_xy] x y
+    set delay [add_buffer $name [lindex $sizes $size_step] [[$trunk findITerm A] getNet] $x $y]
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect [[$delay findITerm Y] getNet]
     lappend chain_delays $delay
   }
   while {[llength $chain_delays] > $delays} {
     set delay [lindex $chain_delays end]
     set input [[$delay findITerm A] getNet]
     set output [[$delay findITerm Y] getNet]
-    [$middle findITerm A] disconnect
+    [$trunk findITerm A] disconnect
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $output
-    [$middle findITerm A] connect $input
+    [$trunk findITerm A] connect $input
     set chain_delays [lrange $chain_delays 0 end-1]
   }
-  $middle swapMaster [[ord::get_db] findMaster [lindex $sizes $middle_step]]
-  $trunk swapMaster [[ord::get_db] findMaster [lindex $sizes $trunk_step]]
+  foreach delay $chain_delays {
+    $delay swapMaster [[ord::get_db] findMaster [lindex $sizes $size_step]]
+  }
   dict set chain delay_insts $chain_delays
-  dict set chain step [list $middle_step $trunk_step]
+  dict set chain setting [list $delays $size_step]
   return $chain
 }
 
@@ -245,9 +250,25 @@ proc tile_clock::build {} {
     set gx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set gy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set trunk [add_buffer tile_clock_trunk_$index [lindex $sizes 0] $root_net $root_x $root_y]
-    # Halfway along the way that runs first along the root's row region, then across.
-    set mx [expr {($root_x + $gx) / 2}]
-    set my [expr {abs($gx - $root_x) >= abs($gy - $root_y) ? $root_y : ($root_y + $gy) / 2}]
+    # Halfway along the way that runs first along the root's row region, then across. Placed at half
+    # the x distance alone, tile 5's middle buffer drove 149 um of wire and took the target (run r33).
+    set dx [expr {abs($gx - $root_x)}]
+    set dy [expr {abs($gy - $root_y)}]
+    if {$dx >= $dy} {
+      set half [expr {($dx + $dy) / 2}]
+      set sx [expr {$gx >= $root_x ? 1 : -1}]
+      set sy [expr {$gy >= $root_y ? 1 : -1}]
+      if {$half <= $dx} {
+        set mx [expr {$root_x + $sx * $half}]
+        set my $root_y
+      } else {
+        set mx $gx
+        set my [expr {$root_y + $sy * ($half - $dx)}]
+      }
+    } else {
+      set mx [expr {($root_x + $gx) / 2}]
+      set my [expr {($root_y + $gy) / 2}]
+    }
     set middle [add_buffer tile_clock_middle_$index [lindex $sizes 0] [[$trunk findITerm Y] getNet] $mx $my]
     set names {}
     foreach pin $group {
@@ -257,7 +278,8 @@ proc tile_clock::build {} {
       $pin connect [[$driver findITerm Y] getNet]
       lappend names $tile
     }
-    lappend chains [dict create trunk $trunk middle $middle tiles $names step {0 0} delay_insts {}]
+    lappend chains [dict create trunk $trunk middle $middle tiles $names setting {0 0} delay_insts {} \
+      root_xy [list $root_x $root_y]]
     puts [format "TILE CLOCK BRANCH %d: %s, pins about (%.1f, %.1f), middle buffer at (%.1f, %.1f)" \
       $index [join $names {, }] $gx $gy {*}[row_point $mx $my]]
     incr index
@@ -283,6 +305,9 @@ proc tile_clock::register_chain {} {
     error "tile clock: no tile clock branch"
   }
   set tile_root [[[[$trunk findITerm A] getNet] getFirstOutput] getInst]
+  while {[string match tile_clock_delay_* [$tile_root getName]]} {
+    set tile_root [[[[$tile_root findITerm A] getNet] getFirstOutput] getInst]
+  }
   set roots [lmap iterm [$port_net getITerms] {
     expr {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root ? $iterm : [continue]}
   }]
@@ -333,12 +358,18 @@ proc tile_clock::remove_register_delay {} {
   return 1
 }
 
+# The top's registers are aimed REGISTER_LEAD ps before the tiles' on the tree stage's estimate, since
+# from that estimate to the global route the top's register tree grows more than the tiles' branch:
+# by 48 against 8 ps on average in run r31, and by 35 against 1 ps with the branch's delay buffers at
+# its root (a trial of this balance on run r33's placement).
 proc tile_clock::offset_registers {} {
   variable estimate
+  variable register_lead
   {*}$estimate
   lassign [register_arrivals] top tiles
-  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
-    [llength [lindex [register_chain] 1]] $top $tiles]
+  set tiles [expr {$tiles - $register_lead}]
+  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps less the lead of %.0f ps" \
+    [llength [lindex [register_chain] 1]] $top $tiles $register_lead]
   # A buffer moves the top's mean by about 25 ps at SS; after each step the step's own effect
   # counts. The loop stops within half a step, so it never takes a step back.
   set effect 25.0
@@ -350,169 +381,66 @@ proc tile_clock::offset_registers {} {
     }
     {*}$estimate
     lassign [register_arrivals] new_top new_tiles
+    set new_tiles [expr {$new_tiles - $register_lead}]
     set effect [expr {max(2.0, abs($new_top - $top))}]
     set top $new_top
     set tiles $new_tiles
   }
-  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps" \
-    [llength [lindex [register_chain] 1]] $top $tiles]
-}
-
-# On the global route no cell is added or removed, since a new net has no route there: the register
-# tree's delay buffers all take the one size that brings the two means nearest.
-proc tile_clock::resize_register_delays {} {
-  variable sizes
-  variable estimate
-  set chain [lindex [register_chain] 1]
-  if {![llength $chain]} {
-    puts "REGISTER TREE OFFSET: no delay buffers ahead of the register tree to resize"
-    return
-  }
-  set best {}
-  foreach size $sizes {
-    foreach inst $chain {
-      $inst swapMaster [[ord::get_db] findMaster $size]
-    }
-    {*}$estimate
-    lassign [register_arrivals] top tiles
-    if {$best eq {} || abs($tiles - $top) < [lindex $best 0]} {
-      set best [list [expr {abs($tiles - $top)}] $size $top $tiles]
-    }
-  }
-  lassign $best gap size top tiles
-  foreach inst $chain {
-    $inst swapMaster [[ord::get_db] findMaster $size]
-  }
-  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree at %s, top registers %.1f ps, tile registers %.1f ps" \
-    [llength $chain] $size $top $tiles]
-}
-
-# REBALANCE
-# Reads the branch back from the database by its names and balances it again on the parasitics that
-# the estimate variable names, by size only: each group keeps its delay buffers, and the register
-# tree its own. The global route stage after the tree ran it in run r32, whose extracted branch
-# came out worse than without it (route_global.tcl), so no stage calls it now.
-proc tile_clock::rebalance {} {
-  variable sizes
-  variable estimate
-  set block [ord::get_db_block]
-  set chains {}
-  for {set i 0} {[$block findInst tile_clock_trunk_$i] ne "NULL"} {incr i} {
-    set trunk [$block findInst tile_clock_trunk_$i]
-    set middle [$block findInst tile_clock_middle_$i]
-    if {$middle eq "NULL"} {
-      error "tile clock: group $i has no middle buffer"
-    }
-    set delays {}
-    set driver [[[$middle findITerm A] getNet] getFirstOutput]
-    while {[string match tile_clock_delay_* [[$driver getInst] getName]]} {
-      set delays [linsert $delays 0 [$driver getInst]]
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {[$driver getInst] ne $trunk} {
-      error "tile clock: the middle buffer of group $i does not hang on its trunk"
-    }
-    set tiles {}
-    foreach iterm [[[$middle findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set name [[$iterm getInst] getName]
-        if {![regexp {^tile_clock_(u_tile_\d+)$} $name -> tile]} {
-          error "tile clock: the middle buffer of group $i drives $name"
-        }
-        lappend tiles $tile
-      }
-    }
-    set steps [lmap inst [list $middle $trunk] {lsearch -exact $sizes [[$inst getMaster] getName]}]
-    lappend chains [dict create trunk $trunk middle $middle tiles $tiles step $steps delay_insts $delays]
-  }
-  if {![llength $chains]} {
-    error "tile clock: no tile clock branch to balance"
-  }
-  balance $chains 1
-  resize_register_delays
-  {*}$estimate
+  puts [format "REGISTER TREE OFFSET: %d buffers ahead of the register tree, top registers %.1f ps, tile registers %.1f ps less the lead of %.0f ps" \
+    [llength [lindex [register_chain] 1]] $top $tiles $register_lead]
 }
 
 # BALANCE
-proc tile_clock::balance {chains {resize_only 0}} {
+# The group whose pins come latest with no delay buffer sets the target. Each other group takes
+# delay buffers of the largest size, one at a time, until its pins reach the target within the
+# tolerance; then, with that count and with one buffer fewer, each delay buffer size is tried, and
+# the setting nearest the target is kept.
+proc tile_clock::balance {chains} {
   variable sizes
   variable balance_tolerance
   variable estimate
-  # The group whose pins come latest with every buffer at its largest size sets the target. Each
-  # other group then takes the setting nearest the target from an ordered list: no delay buffer,
-  # then one to three of them ahead of the middle buffer, and for each count the middle and trunk
-  # buffers going down in size by turns. Later settings clock the pins later, so a binary search on
-  # the list finds the first that reaches the target within the tolerance, and it or the one
-  # before it is kept, whichever lies nearer.
-  for {set i 0} {$i < [llength $chains]} {incr i} {
-    set delays [expr {$resize_only ? [llength [dict get [lindex $chains $i] delay_insts]] : 0}]
-    lset chains $i [apply_setting [lindex $chains $i] $i [list $delays 0 0]]
-  }
+  variable max_delays
   set arrivals [lmap chain $chains {chain_arrival $chain}]
   set target [tcl::mathfunc::max {*}$arrivals]
-  puts [format "TILE CLOCK TARGET: %.1f ps, groups at their largest sizes %s" $target \
+  puts [format "TILE CLOCK TARGET: %.1f ps, groups without delay buffers %s" $target \
     [join [lmap value $arrivals {format %.1f $value}] {, }]]
-  set last [expr {[llength $sizes] - 1}]
-  set settings {}
-  for {set delays 0} {$delays <= 3} {incr delays} {
-    for {set k 0} {$k <= 2 * $last} {incr k} {
-      lappend settings [list $delays [expr {($k + 1) / 2}] [expr {$k / 2}]]
-    }
-  }
   for {set i 0} {$i < [llength $chains]} {incr i} {
     if {$target - [lindex $arrivals $i] <= $balance_tolerance} {
       continue
     }
     set chain [lindex $chains $i]
-    if {$resize_only} {
-      set delays [llength [dict get $chain delay_insts]]
-      set settings {}
-      for {set k 0} {$k <= 2 * $last} {incr k} {
-        lappend settings [list $delays [expr {($k + 1) / 2}] [expr {$k / 2}]]
+    set count 0
+    set arrival [lindex $arrivals $i]
+    while {$arrival < $target - $balance_tolerance} {
+      if {[incr count] > $max_delays} {
+        error "tile clock: group $i stays [format %.1f [expr {$target - $arrival}]] ps short of the target with $max_delays delay buffers"
       }
-    }
-    set low 0
-    set high [expr {[llength $settings] - 1}]
-    set found {}
-    while {$low <= $high} {
-      set middle_index [expr {($low + $high) / 2}]
-      set chain [apply_setting $chain $i [lindex $settings $middle_index]]
+      set chain [apply_setting $chain $i [list $count 0]]
       set arrival [chain_arrival $chain]
-      puts [format "TILE CLOCK SEARCH: group %d, setting %s, %.1f ps" $i [lindex $settings $middle_index] $arrival]
-      if {$arrival >= $target - $balance_tolerance} {
-        set found [list $middle_index $arrival]
-        set high [expr {$middle_index - 1}]
-      } else {
-        set low [expr {$middle_index + 1}]
+      puts [format "TILE CLOCK SEARCH: group %d, %d delay buffers of %s, %.1f ps" $i $count [lindex $sizes 0] $arrival]
+    }
+    set best {}
+    foreach delays [list [expr {$count - 1}] $count] {
+      if {$delays < 1} {
+        continue
+      }
+      for {set step 0} {$step < [llength $sizes]} {incr step} {
+        set chain [apply_setting $chain $i [list $delays $step]]
+        set arrival [chain_arrival $chain]
+        puts [format "TILE CLOCK SEARCH: group %d, %d delay buffers of %s, %.1f ps" $i $delays [lindex $sizes $step] $arrival]
+        if {$best eq {} || abs($arrival - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($arrival - $target)}] $delays $step]
+        }
       }
     }
-    if {$found eq {} && $resize_only} {
-      # Without new delay buffers the slowest setting is the nearest.
-      set index [expr {[llength $settings] - 1}]
-      set chain [apply_setting $chain $i [lindex $settings $index]]
-      set found [list $index [chain_arrival $chain]]
-      puts [format "TILE CLOCK SEARCH: group %d stays %.1f ps short of the target at its smallest sizes" $i \
-        [expr {$target - [lindex $found 1]}]]
-    }
-    if {$found eq {}} {
-      error "tile clock: group $i cannot be slowed to the target of $target ps"
-    }
-    lassign $found index arrival
-    set chain [apply_setting $chain $i [lindex $settings $index]]
-    if {$index > 0 && $arrival - $target > $balance_tolerance} {
-      set chain [apply_setting $chain $i [lindex $settings [expr {$index - 1}]]]
-      set before [chain_arrival $chain]
-      if {abs($before - $target) >= abs($arrival - $target)} {
-        set chain [apply_setting $chain $i [lindex $settings $index]]
-      }
-    }
-    lset chains $i $chain
+    lassign $best gap delays step
+    lset chains $i [apply_setting $chain $i [list $delays $step]]
   }
   {*}$estimate
   foreach chain $chains {
-    set line [format "TILE CLOCK BALANCE: trunk %s, %d delay buffers, middle %s," \
-      [[[dict get $chain trunk] getMaster] getName] [llength [dict get $chain delay_insts]] \
-      [[[dict get $chain middle] getMaster] getName]]
+    lassign [dict get $chain setting] delays step
+    set line [format "TILE CLOCK BALANCE: %d delay buffers of %s, trunk %s, middle %s," $delays [lindex $sizes $step] \
+      [[[dict get $chain trunk] getMaster] getName] [[[dict get $chain middle] getMaster] getName]]
     foreach tile [dict get $chain tiles] {
       append line [format " %s pin %.1f ps" $tile [arrival $tile/clk]]
     }
