@@ -439,6 +439,77 @@ foreach bterm [$block getBTerms] {
 puts "INPUT REPEATERS: $input_repeated"
 global_connect
 
+# NORTH EDGE OUTPUTS
+# The ring and scan outputs leave on the north edge, where the only rows are the control strip's few
+# um at its west end. Global placement put their port buffers beside their drivers in spine A, so
+# each drove about 180 um of wire up to its pin: a scan output's port net took 146 ps with 441 ps of
+# slew, and scan_out[17] missed setup by 8.3 ps on the repaired global route, since its path ran from
+# tile 6's clamps up to the band, back down to spine A and up again to the pin (run r33). Each such
+# port buffer moves to the spine C band below its pin and joins the band's group; the repair that
+# follows buffers the net from its driver.
+set die_top [[$block getDieArea] yMax]
+set north_moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$pin_box yMax] < $die_top} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "NORTH EDGE OUTPUTS: [$bterm getName] has no port buffer"
+  }
+  set port_buffer [$driver getInst]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [[$port_buffer getMaster] getWidth])}]
+  $port_buffer setLocation $x [middle_row_y spine_c_band]
+  $port_buffer setPlacementStatus PLACED
+  if {[$port_buffer getGroup] ne "NULL"} {
+    [$port_buffer getGroup] removeInst $port_buffer
+  }
+  $band_group addInst $port_buffer
+  incr north_moved
+}
+puts "NORTH EDGE OUTPUTS: $north_moved port buffers moved to the spine C band"
+
+# INPUTS WITHOUT A PORT BUFFER
+# scan_mode is held by case analysis in the flow's constraints, so the port buffer step passes it by
+# and repair leaves its constant net alone. Its port's driving cell then drove two gates in spine A,
+# some 180 um from the north pin, with 430 ps of slew on the repaired global route (run r33), which
+# the electrical check counts. Such an input gets a repeater in the spine C band below its pin,
+# which drives every load.
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [$input_repeater getWidth])}]
+  set name [$bterm getName]_port_repeater
+  set buffer [odb::dbInst_create $block $input_repeater $name]
+  set branch [odb::dbNet_create $block ${name}_y]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x [middle_row_y spine_c_band]
+  $buffer setPlacementStatus PLACED
+  $band_group addInst $buffer
+  incr unbuffered
+}
+puts "INPUTS WITHOUT A PORT BUFFER: $unbuffered repeated in the spine C band"
+global_connect
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
