@@ -586,7 +586,13 @@ r30).
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
 port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The ring and scan
-inputs of the north edge, which run about 180 um down to spine A, get the same repeater (run r25). Hold on these
+inputs of the north edge, which run about 180 um down to spine A, get the same repeater (run r25).
+``scan_mode``, which the flow's constraints hold by case analysis and so leave without a port buffer,
+gets one there too: its port's driving cell drove two gates in spine A with 430 ps of slew (run r33).
+The ring and scan outputs' port buffers sit in the spine C band below their north edge pins, about
+88 um from them, since the control strip has room for the ring node alone; placed beside their
+drivers in spine A, a port buffer drove about 180 um of wire, and a scan output's net took 146 ps
+with 441 ps of slew (run r33). Hold on these
 inputs is repaired after the port buffer, in spine A, because hold buffers at the pin end packed the
 band below the notch to 96% (run r13). Cells that the placement stage adds join the fence of the
 spine C band or the control strip when they lie nearer to it than to spine A, since the legalizer
@@ -700,14 +706,24 @@ drove tiles 1, 3, 5 and 7 from one buffer over about 320 um of M6 and M7, which 
 read 32 ps (run r29). The tree stage therefore builds the branch again below its root. Tile pins
 within 40 um of each other form a group: tiles 1 and 3, 0 and 4, and 2 and 6 across spine A, and
 tiles 5 and 7 each on its own at the spine C band. Each group gets a trunk buffer beside the root, a
-middle buffer halfway, in the nearest row, and a driver beside each pin. The groups are balanced on
-the estimate by the sizes of their trunk and middle buffers and by delay buffers ahead of the middle
-one, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
-registers to that at the tiles' registers, which is the tile pin's arrival plus the insertion delay
-of the tile's view. Balanced again by size on the global route after the tree, the branch spread
-more once extracted than without that step (50 ps in run r32 against 42 ps in run r31), because
-the groups slowed by small buffers on long nets grew most; it is balanced on the tree stage's
-estimate alone.
+middle buffer halfway along its path, in the nearest row, and a driver beside each pin; the trunk
+and middle buffers are BUFx16f. The groups are balanced on the estimate by delay buffers beside the
+root, ahead of the trunk buffer, whose count and size bring each group's pins nearest the latest
+group's, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
+registers 30 ps before that at the tiles' registers on the estimate, since the top's register tree
+grows more than the tiles' branch from the estimate to the global route (48 against 8 ps in run r31).
+The tiles' registers are clocked at the tile pin's arrival plus the mean clock arrival at the tile's
+registers after its pin, which the tile's views stage writes beside each timing view (255 ps at SS
+for r29's routed tile). Up to run r32 the top took the view's insertion delay instead (303 ps),
+which is the latest register's arrival: flat timing of run r31 then read the top's registers 54 to
+97 ps after the tiles', and the paths into the tiles paid for it, since the tile's port budgets
+count from its mean. Up to run r33 the groups were balanced by the sizes of their trunk and middle
+buffers and by BUFx4 delay buffers that drove the long net to the middle buffer; the groups slowed
+with small buffers on long nets grew most from the estimate to the global route, to a spread of
+57 ps there in run r33, against 37 ps with the delay buffers at the root on the same placement.
+Balanced again by size on the global route after the tree, the branch spread more once extracted
+than without that step (50 ps in run r32 against 42 ps in run r31), so it is balanced on the tree
+stage's estimate alone.
 
 The tile's timing views are written from its routed database, one corner a session, with the
 extracted wires read back into timing. Up to run r30 they were written without them, because the
@@ -716,10 +732,27 @@ at SS against 509 ps, the hold time of ``blk_data`` 161 ps against 214 ps, and t
 259 ps against 303 ps. The top was placed, repaired and signed off against those views until then,
 and flat timing, which reads the tile's netlist and SPEF, showed the difference.
 
-The input stage's select registers take ``clk`` from the net ahead of their leaf buffer, one buffer
-earlier than the other registers, because they start the top's longest paths, through the group bus
-to the tiles and the output stage, and their own inputs have over 230 ps of setup slack (runs r22 and
-r23).
+The input stage's select registers are clocked one tree level earlier than the other registers,
+because they start the top's longest paths, through the group bus to the tiles and the output stage,
+and their own inputs have over 230 ps of setup slack (runs r22 and r23). Each has a BUFx8 of its own
+beside it, fed from the net ahead of its leaf buffer's driver. Hung directly on the net ahead of the
+leaf buffer, among its other loads, one of them saw 60.9 ps of clock slew at TT against the 60 ps
+limit (run r31).
+
+The control stage's ready register and the core reset synchronizer, at the east end of the spine C
+band, share a leaf buffer that is fed one level earlier than the tree builder fed it: its driver sits
+in spine A, about 130 um away, and through it the ready register was clocked 58.0 ps after the mean
+against the 47.2 ps that the port registers may lie from it (run r31).
+
+From the tree stage on, the top's stages estimate wires with per-layer resistance and capacitance
+fitted to the routed and extracted top of run r31 (``make correlate-rc-top``, a least-squares fit
+over its 18,254 routed signal nets with at least 5 um of wire), in place of the platform's values.
+The fit gives 0.16 to 0.23 fF/um and 14 to 35 ohm/um on M2 to M7, against the platform's 0.15 to
+0.19 fF/um and 12 to 46 ohm/um. With the platform's values the global route after repair had read
+setup +1.7 ps where the extracted top read -243.8 ps before its ECO: a group bus net in the spine C
+band carried 46 fF once extracted, 32 fF of it coupling to its neighbours, against 17.5 fF on the
+estimate, and its routed wire was 198 um long against 121 um of route guide. The fit covers the
+first cause only.
 
 
 Partition timing budgets
