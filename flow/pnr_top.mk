@@ -133,7 +133,7 @@ $(TOP)/route_eco.odb: $(TOP)/route_eco.hash
 TOP_METAL_ECO ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_METAL_ECO)),route_eco,route)
 eco-top: $(TOP)/eco.odb
-$(TOP)/eco.hash: $(TOP)/$(TOP_ROUTED).odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl \
+$(TOP)/eco.hash: $(TOP)/$(TOP_ROUTED).odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)/top/eco.tcl $(PNR)/vt_swap.tcl $(PNR)/top/clock_skew.tcl \
   $(PNR)/eco_apply.tcl FORCE
 	@$(STAMP) $@ -t "routed=$(TOP_ROUTED)" $(filter-out FORCE,$^)
 $(TOP)/eco.odb: $(TOP)/eco.hash

@@ -26,7 +26,11 @@ report_corners
 # voltage move stopped with EST-0104. The swaps are applied to the routed database in a session of
 # its own (eco_apply.tcl).
 source [file dirname [info script]]/../vt_swap.tcl
-set swaps [swap_slew_drivers 2]
+source [file dirname [info script]]/clock_skew.tcl
+# The tiles' clock groups move first, since a shifted group changes the paths that the swaps below see
+# (clock_skew.tcl).
+set swaps [clock_skew::skew_by_vt 10]
+lappend swaps {*}[swap_slew_drivers 2]
 lappend swaps {*}[swap_setup_paths 4 500 25]
 lappend swaps {*}[revert_hold_paths 500]
 puts "ECO: [llength $swaps] cells on a faster threshold voltage"

@@ -1,0 +1,124 @@
+namespace eval clock_skew {}
+
+# TILE CLOCK SKEW BY THRESHOLD VOLTAGE ON THE ROUTED TOP
+# The tiles' clock branch (tile_clock.tcl) is balanced on the tree stage's estimate, and the routed
+# branch departs from it: the global route read the groups 37 to 57 ps apart (a trial on r33's
+# placement, and r33), and r31's extracted groups lay 42 ps apart. On the extracted top, each group's buffers (its delay buffers,
+# trunk, middle buffer and pin drivers) therefore move to a slower or a faster threshold voltage, one
+# at a time from the root on, which shifts the group's clock without moving a wire, while that raises
+# the worse of the group's setup slacks into its tiles (block inputs) and out of them (result
+# outputs). A move that leaves less than HOLD_GUARD ps of hold slack into or out of the group's tiles
+# at the fast corner is taken back, and the search stops there. On r31's routed top, which had taken
+# its threshold voltage ECO already, this took setup into tiles 1 and 3 from -57.4 to -7.8 ps in 30 s.
+# Returns the swaps.
+proc clock_skew::group_cells {index} {
+  set block [ord::get_db_block]
+  set trunk [$block findInst tile_clock_trunk_$index]
+  set middle [$block findInst tile_clock_middle_$index]
+  if {$trunk eq "NULL" || $middle eq "NULL"} {
+    error "clock skew: group $index has no trunk or middle buffer"
+  }
+  set delays {}
+  set driver [[[$trunk findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match tile_clock_delay_* [[$driver getInst] getName]]} {
+    set delays [linsert $delays 0 [$driver getInst]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set drivers {}
+  set tiles {}
+  foreach iterm [[[$middle findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {![regexp {^tile_clock_(u_tile_\d+)$} $name -> tile]} {
+      error "clock skew: the middle buffer of group $index drives $name"
+    }
+    lappend drivers [$iterm getInst]
+    lappend tiles $tile
+  }
+  return [list [concat $delays [list $trunk $middle] $drivers] $tiles]
+}
+
+# The worst setup slacks at SS into a group's tiles and out of them, and the worst hold slack at FF
+# into and out of them, in ps.
+proc clock_skew::boundary_slacks {tiles} {
+  set into {}
+  set out {}
+  set hold {}
+  foreach tile $tiles {
+    foreach {side delay scene option pins} [list into max slow -to [get_pins $tile/blk_*] \
+      out max slow -through [get_pins $tile/res_*] hold min fast -to [get_pins $tile/blk_*] \
+      hold min fast -through [get_pins $tile/res_*]] {
+      set ends [find_timing_paths -path_delay $delay -scenes $scene $option $pins -group_path_count 1 -endpoint_path_count 1]
+      foreach path_end $ends {
+        lappend $side [sta::time_sta_ui [$path_end slack]]
+      }
+    }
+  }
+  if {![llength $into] || ![llength $out] || ![llength $hold]} {
+    error "clock skew: no timed path into or out of [join $tiles {, }]"
+  }
+  return [list [tcl::mathfunc::min {*}$into] [tcl::mathfunc::min {*}$out] [tcl::mathfunc::min {*}$hold]]
+}
+
+proc clock_skew::flavour {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+    error "clock skew: $master has no threshold voltage flavour"
+  }
+  return $stem$flavour
+}
+
+proc clock_skew::skew_by_vt {hold_guard} {
+  set swaps {}
+  for {set index 0} {[[ord::get_db_block] findInst tile_clock_trunk_$index] ne "NULL"} {incr index} {
+    lassign [group_cells $index] insts tiles
+    lassign [boundary_slacks $tiles] into out hold
+    puts [format "TILE CLOCK SKEW: group %d (%s), into %.1f ps, out %.1f ps, hold %.1f ps" $index \
+      [join $tiles {, }] $into $out $hold]
+    if {abs($into - $out) < 4.0} {
+      continue
+    }
+    # A later clock at the tiles gives the paths into them more time and those out of them less.
+    set flavour [expr {$into < $out ? "R" : "SL"}]
+    set best [expr {min($into, $out)}]
+    set moved {}
+    set kept 0
+    foreach inst $insts {
+      set cell [get_cells [$inst getName]]
+      set master [get_property $cell ref_name]
+      set target [flavour $master $flavour]
+      if {$target eq $master} {
+        continue
+      }
+      replace_cell $cell $target
+      lappend moved [list $inst $master $target]
+      lassign [boundary_slacks $tiles] new_into new_out new_hold
+      puts [format "TILE CLOCK SKEW: group %d, %s to %s, into %.1f ps, out %.1f ps, hold %.1f ps" $index \
+        [$inst getName] $target $new_into $new_out $new_hold]
+      if {$new_hold < $hold_guard && $new_hold < $hold} {
+        break
+      }
+      if {min($new_into, $new_out) > $best} {
+        set best [expr {min($new_into, $new_out)}]
+        set kept [llength $moved]
+      }
+      if {($flavour eq "R" && $new_into >= $new_out) || ($flavour eq "SL" && $new_out >= $new_into)} {
+        break
+      }
+    }
+    # Moves after the best setting go back.
+    foreach move [lreverse [lrange $moved $kept end]] {
+      lassign $move inst master target
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    foreach move [lrange $moved 0 [expr {$kept - 1}]] {
+      lassign $move inst master target
+      lappend swaps [list [$inst getName] $target]
+    }
+    lassign [boundary_slacks $tiles] into out hold
+    puts [format "TILE CLOCK SKEW: group %d keeps %d moves to %s, into %.1f ps, out %.1f ps, hold %.1f ps" $index \
+      $kept [expr {$flavour eq "R" ? "RVT" : "SLVT"}] $into $out $hold]
+  }
+  return $swaps
+}
