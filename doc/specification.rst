@@ -723,7 +723,12 @@ with small buffers on long nets grew most from the estimate to the global route,
 57 ps there in run r33, against 37 ps with the delay buffers at the root on the same placement.
 Balanced again by size on the global route after the tree, the branch spread more once extracted
 than without that step (50 ps in run r32 against 42 ps in run r31), so it is balanced on the tree
-stage's estimate alone.
+stage's estimate alone. On the routed and extracted top, the ECO stage then shifts each group's clock
+by threshold voltage alone, which moves no wire: its buffers move to RVT (later) or SLVT (earlier) one
+at a time from the root, as long as that raises the worse of the group's setup slacks into its tiles'
+block inputs and out of their result outputs, and the boundary hold slack at FF stays above 10 ps.
+On r31's routed top, after its other swaps, this took the setup slack into tiles 1 and 3 from -57.4 to
+-7.8 ps.
 
 The tile's timing views are written from its routed database, one corner a session, with the
 extracted wires read back into timing. Up to run r30 they were written without them, because the

@@ -101,6 +101,8 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
                        # from its extracted wires
     make route-top     # the top through clock tree, global route, repair on the global
                        # route (a session of its own) and detailed route
+    make correlate-rc-top RC_RUN=<run>   # fit the top's layer resistance and capacitance
+                       # (flow/pnr/top/layer_rc.tcl) to a routed top's extracted wires
     make route-eco-top # metal ECO on the routed top: slew and setup repair on the extracted
                        # parasitics, and the marked and changed nets routed again (not yet in use)
     make eco-top       # threshold voltage swaps on the routed top for slew and setup
