@@ -405,6 +405,21 @@ global_connect
 set band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
 set band_group [$block findGroup spine_c_band]
 set input_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# A repeater in the spine C band's middle row below a pin at x, between a net and the given loads.
+proc band_repeater {net loads pin_x name} {
+  set x [expr {min(max($pin_x, [$::band_box xMin]), [$::band_box xMax] - [$::input_repeater getWidth])}]
+  set buffer [odb::dbInst_create $::block $::input_repeater $name]
+  set branch [odb::dbNet_create $::block ${name}_y]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x [middle_row_y spine_c_band]
+  $buffer setPlacementStatus PLACED
+  $::band_group addInst $buffer
+}
 set input_repeated 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
@@ -423,17 +438,7 @@ foreach bterm [$block getBTerms] {
   if {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) <= [ord::microns_to_dbu 150]} {
     continue
   }
-  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [$input_repeater getWidth])}]
-  set name [$port_buffer getName]_repeater
-  set buffer [odb::dbInst_create $block $input_repeater $name]
-  set branch [odb::dbNet_create $block ${name}_y]
-  [lindex $loads 0] disconnect
-  [lindex $loads 0] connect $branch
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation $x [middle_row_y spine_c_band]
-  $buffer setPlacementStatus PLACED
-  $band_group addInst $buffer
+  band_repeater $net $loads $pin_x [$port_buffer getName]_repeater
   incr input_repeated
 }
 puts "INPUT REPEATERS: $input_repeated"
@@ -492,19 +497,7 @@ foreach bterm [$block getBTerms] {
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [$input_repeater getWidth])}]
-  set name [$bterm getName]_port_repeater
-  set buffer [odb::dbInst_create $block $input_repeater $name]
-  set branch [odb::dbNet_create $block ${name}_y]
-  foreach load $loads {
-    $load disconnect
-    $load connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation $x [middle_row_y spine_c_band]
-  $buffer setPlacementStatus PLACED
-  $band_group addInst $buffer
+  band_repeater $net $loads $pin_x [$bterm getName]_port_repeater
   incr unbuffered
 }
 puts "INPUTS WITHOUT A PORT BUFFER: $unbuffered repeated in the spine C band"
