@@ -402,6 +402,11 @@ global_connect
 # where the net crosses the spine C band, the ring and scan inputs of the
 # north edge as well (run r23). Hold on the block inputs stays with the port
 # buffer in spine A, so hold repair leaves the repeater's net alone as well.
+# scan_mode is held by case analysis in the flow's constraints, so the port buffer step passes it by
+# and repair leaves its constant net alone. Its port's driving cell then drove two gates in spine A,
+# some 180 um from the north pin, with 430 ps of slew on the repaired global route (run r33), which
+# the electrical check counts. Such an input, with more than one load, gets a repeater in the spine
+# C band below its pin, which drives every load.
 set band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
 set band_group [$block findGroup spine_c_band]
 set input_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -421,12 +426,19 @@ proc band_repeater {net loads pin_x name} {
   $::band_group addInst $buffer
 }
 set input_repeated 0
+set unbuffered 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
     continue
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
+  if {[llength $loads] >= 2} {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    band_repeater $net $loads [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$bterm getName]_port_repeater
+    incr unbuffered
+    continue
+  }
   if {[llength $loads] != 1} {
     continue
   }
@@ -441,7 +453,7 @@ foreach bterm [$block getBTerms] {
   band_repeater $net $loads $pin_x [$port_buffer getName]_repeater
   incr input_repeated
 }
-puts "INPUT REPEATERS: $input_repeated"
+puts "INPUT REPEATERS: $input_repeated, and $unbuffered for inputs without a port buffer"
 global_connect
 
 # NORTH EDGE OUTPUTS
@@ -478,30 +490,6 @@ foreach bterm [$block getBTerms] {
   incr north_moved
 }
 puts "NORTH EDGE OUTPUTS: $north_moved port buffers moved to the spine C band"
-
-# INPUTS WITHOUT A PORT BUFFER
-# scan_mode is held by case analysis in the flow's constraints, so the port buffer step passes it by
-# and repair leaves its constant net alone. Its port's driving cell then drove two gates in spine A,
-# some 180 um from the north pin, with 430 ps of slew on the repaired global route (run r33), which
-# the electrical check counts. Such an input gets a repeater in the spine C band below its pin,
-# which drives every load.
-set unbuffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
-    continue
-  }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] < 2} {
-    continue
-  }
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  band_repeater $net $loads $pin_x [$bterm getName]_port_repeater
-  incr unbuffered
-}
-puts "INPUTS WITHOUT A PORT BUFFER: $unbuffered repeated in the spine C band"
-global_connect
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
