@@ -3,13 +3,16 @@ namespace eval clock_skew {}
 # TILE CLOCK SKEW BY THRESHOLD VOLTAGE ON THE ROUTED TOP
 # The tiles' clock branch (tile_clock.tcl) is balanced on the tree stage's estimate, and the routed
 # branch departs from it: the global route read the groups 37 to 57 ps apart (a trial on r33's
-# placement, and r33), and r31's extracted groups lay 42 ps apart. On the extracted top, each group's buffers (its delay buffers,
-# trunk, middle buffer and pin drivers) therefore move to a slower or a faster threshold voltage, one
-# at a time from the root on, which shifts the group's clock without moving a wire, while that raises
-# the worse of the group's setup slacks into its tiles (block inputs) and out of them (result
-# outputs). A move that leaves less than HOLD_GUARD ps of hold slack into or out of the group's tiles
-# at the fast corner is taken back, and the search stops there. On r31's routed top, which had taken
-# its threshold voltage ECO already, this took setup into tiles 1 and 3 from -57.4 to -7.8 ps in 30 s.
+# placement, and r33), and r31's extracted groups lay 42 ps apart. On the extracted top, each group's
+# buffers (its delay buffers, trunk, middle buffer and pin drivers) therefore move to a slower or a
+# faster threshold voltage, one at a time from the root on, which shifts the group's clock without
+# moving a wire, while that raises the worse of the group's setup slacks into its tiles (every input
+# but the clock) and out of them (every output, the scan outputs among them, which the constraints
+# time in every mode). A move that leaves less than HOLD_GUARD ps of hold slack into or out of the
+# group's tiles at the fast corner is taken back, and the search stops there. On r31's routed top,
+# which had taken its threshold voltage ECO already, this took setup into tiles 1 and 3 from -57.4 to
+# -7.8 ps in 42 s. Counted on the block inputs and result outputs alone, the moves took r33's routed
+# top from -29.8 to -60.9 ps, since tiles 1 and 3 then launched their scan outputs later.
 # Returns the swaps.
 proc clock_skew::group_cells {index} {
   set block [ord::get_db_block]
@@ -47,9 +50,12 @@ proc clock_skew::boundary_slacks {tiles} {
   set out {}
   set hold {}
   foreach tile $tiles {
-    foreach {side delay scene option pins} [list into max slow -to [get_pins $tile/blk_*] \
-      out max slow -through [get_pins $tile/res_*] hold min fast -to [get_pins $tile/blk_*] \
-      hold min fast -through [get_pins $tile/res_*]] {
+    set inputs [lmap pin [get_pins -of_objects [get_cells $tile] -filter "direction==input"] {
+      expr {[get_name $pin] eq "clk" ? [continue] : $pin}
+    }]
+    set outputs [get_pins -of_objects [get_cells $tile] -filter "direction==output"]
+    foreach {side delay scene option pins} [list into max slow -to $inputs out max slow -through $outputs \
+      hold min fast -to $inputs hold min fast -through $outputs] {
       set ends [find_timing_paths -path_delay $delay -scenes $scene $option $pins -group_path_count 1 -endpoint_path_count 1]
       foreach path_end $ends {
         lappend $side [sta::time_sta_ui [$path_end slack]]
