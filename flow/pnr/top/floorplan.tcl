@@ -224,6 +224,16 @@ odb::dbBlockage_create $block {*}$notch_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
 }
+# The block input pins on the notch's west edge lie on M4 and M6, and the detailed router put via
+# enclosures on M2 within 13 nm of the obstruction at their ends, which it then could not mend: one
+# such spacing violation was left in each of runs r31 (in_data[235]) and r33 (in_data[263]). A strip
+# 0.1 um wide along that edge keeps M2, M3 and M5 out, so that the pins are reached on their own
+# layers there.
+set strip [dbu 0.1]
+foreach layer {M2 M3 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[lindex $notch_box 0] - $strip}] \
+    [lindex $notch_box 1] [lindex $notch_box 0] [lindex $notch_box 3]
+}
 
 # WELL TAPS
 tapcell -distance 25 \

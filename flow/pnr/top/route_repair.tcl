@@ -18,7 +18,10 @@ estimate_parasitics -global_routing
 read_constraints_again
 report_corners
 
-repair_design
+# Slew keeps a fifth of the limit as margin, since routing lengthens the nets: r33's routed top had
+# 100 pins over the 320 ps limit at SS after its ECO, most at the ends of group bus nets, where this
+# stage's repair had left 10 on its own parameters, most of them on north edge ports.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 hold_block_inputs 1
 repair_hold 20
