@@ -574,7 +574,10 @@ column, over tile 4 or tile 6, runs west along spine C, and comes down to column
 In each column, the bit's loads in spine A (tiles 1 and 3 and the output stage) hang on a BUFx4f of
 their own in spine A below the band repeater. Driven from the band, their far ends saw over 400 ps of
 slew, and one output stage gate took 230 ps on the worst path (run r22).
-Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. Output
+Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. A 0.1 um
+strip along the notch's west edge keeps M2, M3 and M5 off it, because the detailed router put via
+enclosures on M2 within 13 nm of the notch obstruction at those pins' ends and could not mend them
+(runs r31 and r33). Output
 pins sit on the south edge under column 0 and the west 60% of column 1, bits ``k`` and ``k + 512``
 side by side, in the order of the tile's result pins. Ring, test and power-control pins sit on the
 north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the notch corner.

@@ -7,24 +7,22 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r31](runs/img/r31_top_routed.png)
+![Routed top level, run r34](runs/img/r34_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12, r14,
-r28 and r29). The top is not yet. Its floorplan is accepted (run r16). Up to run r30 the tile's
-timing views, which the top is placed, repaired and signed off against, carried no wire delay: the
-views stage extracted the routed tile but did not read the parasitics back into timing, so the
-tile's clock-to-output read about 150 ps early and its input hold about 53 ps early. The views now
-read the SPEF back, and a check fails the stage when a loaded driver has no parasitics. The tree
-stage also builds the top's clock branch to the tiles again with short nets, since the tree
-builder's branch clocked tiles 1 and 3 about 160 ps after tiles 0 and 4 once routed.
+r28 and r29). The top is not yet. Its floorplan is accepted (run r16).
 
-The better of the two top runs since then (r31, a scratch build of the top on r29's tile with its views written again; r32 tried a further balancing step and came out worse) reads
-SIGNOFF FAIL: setup misses by 57.4 ps at SS into tiles 1 and 3 (on the true views; r30 read -2.1 ps on
-views without wires), the port skew of the `in_ready` register and one clock slew fail, two routing
-violations lie at the notch edge, 125 pins are over the slew limit, and the static drop reads 2.41%
-on VDD, 3.07% on VSS and 2.05% on VDD_CMP against 1.9%. Flat timing across both levels improved from
--197.9 to -88.1 ps of setup. These and the own utilization check stand in `signoff/pending`.
+The last top run (r34, a scratch build on r29's tile) reads SIGNOFF FAIL: setup misses by 5.2 ps
+at SS on three odd group bus endpoints (r31: 57.4 ps, r33: 29.8 ps), one select register's port skew
+is 3.7 ps over its limit, two routing shorts at the notch corner fail lvs as well, 62 pins are over
+the slew limit (r31: 125), and the static drop reads 2.31% on VDD, 3.27% on VSS and 2.05% on VDD_CMP
+against 1.9%. Since r31 the tile's views stage writes the mean clock arrival at the tile's registers
+and the top balances against it, the top's stages estimate wires with values fitted to a routed and
+extracted top, the tiles' clock groups are balanced by delay buffers at their root, the north edge
+port buffers sit in the spine C band below their pins, and the ECO stage shifts each tile clock
+group by threshold voltage before its other swaps. These misses and the own checks' stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -32,17 +30,17 @@ on VDD, 3.07% on VSS and 2.05% on VDD_CMP against 1.9%. Flat timing across both 
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -57.4 ps setup (SS), +13.1 ps hold (FF) after extraction and the ECO; flat across both levels -88.1 ps setup (SS), -29.4 ps hold (FF) on the block input ports | r10, r31 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -5.2 ps setup (SS), +7.3 ps hold (FF) after extraction and the ECO; flat across both levels -23.0 ps setup (SS) into tile 1, boundary hold met, -84.4 ps setup and -12.1 ps hold on port paths whose flat reference register lies inside a tile | r10, r34 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 49.4%, spine C band 64.1%, control strip 80.9% (placed) | own utilization check, r29, r31 |
+| Top-logic utilization | 56% | spine A 49.4%, spine C band 64.4%, control strip 80.9% (placed) | own utilization check, r34 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 5.1% of the routed top's own cells, 0.6% of both levels | own SLVT count, r31 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.41%, VSS 3.07%, VDD_CMP 2.05% | r10, r31 |
-| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r29, r31 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r29, r31 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 23 checks pass, clocks fail, routing (2 violations), setup, slew and IR drop open | r10, r19, r31 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 7.1% of the routed top's own cells, 0.8% of both levels | own SLVT count, r34 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.31%, VSS 3.27%, VDD_CMP 2.05% | r10, r34 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r29, r31, r34 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r29, r31, r34 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 22 checks pass, lvs fails on two notch corner shorts, routing, setup, port skew, slew and IR drop open | r10, r19, r34 |
 
 ## Status
 
@@ -61,27 +59,39 @@ stage never read the extracted parasitics back into timing, and the tree builder
 and 7 from one buffer over 320 um of wire. Both are mended. The placement stage also moves
 `in_ready`'s port buffer, gate and registers below its pin, which met `in_ready` in run r30.
 
-Run r31 rebuilt the top from its floorplan on r29's tile with the tile's views written again. The
-tiles' clock arrivals spread 42 ps after extraction where r29's spread 102 ps, and flat timing
-reads -88.1 ps of setup into tile 1 and -1.9 ps out of the tiles. The top's sign-off misses setup by
-57.4 ps on the odd group bus into tiles 1 and 3, and its clock check fails on the `in_ready`
-register's port skew (58.0 ps against 47.2 ps) and a 60.9 ps clock slew at TT on a select register.
-Flat, the top's registers are clocked 54 to 97 ps after the tiles', because the top balances against
-the view's latest register (303 ps after the pin at SS) where the tiles' registers lie about 258 ps
-after it on average; balancing against the tile's mean clock arrival is the next step. Flat timing
-also takes the ports' reference from the mean over the tiles' registers too, so the block input
-ports miss hold there by up to 29.4 ps at FF while the top's sign-off meets it by 13.1 ps. The tree
-stage's estimate and the global route disagree on the new branch by up to 31 ps, but balancing it
-again by size on the global route (run r32) spread it more once extracted (50 ps) and read setup
--86.5 ps, with a short at the notch corner, so the flow balances on the estimate alone. Two spacing violations
-lie between notch port wires and the notch obstruction, 125 pins are over the slew limit (group bus
-repeaters at the end of long detoured wires), and the power plan reads 2.41% on VDD, 3.07% on VSS
-and 2.05% on VDD_CMP, worst among the block input repeaters at the notch corner of the spine C band
-and at a group bus driver in spine A; along spine A the M8 straps between same-net bumps cost about
-9 mV on top of the grid below M9, so meeting 1.9% needs more than this grid can give. The new cells
-that join the spine C band and the control strip put both over the own utilization check's 61%. The
-clamp check, the UPF check, power-off, reset and scan shift simulations, the SLVT share, the clock
-level script and the IR maps pass on r31's final files.
+Runs r31 to r34 rebuilt the top from synthesis on r29's tile with the tile's views written again
+(scratch builds, not release runs). Three findings of r31 led to r33 and r34:
+
+- the top balanced the tiles against the view's latest register (303 ps after the pin at SS) where
+  the tiles' registers lie 255 ps after it on average, so flat timing read the top's registers 54 to
+  97 ps after the tiles'; the tile's views stage now writes that mean and the tree stage balances
+  against it;
+- the repaired global route read setup +1.7 ps where the extracted top read -243.8 ps: group bus
+  nets carried two to three times their estimated capacitance once routed, most of it coupling, and
+  detoured past their guides; the top's stages now estimate wires with per-layer values fitted to
+  r31's routed top (`make correlate-rc-top`), which took the pre-ECO miss to -152.4 ps in r33;
+- the tiles' clock groups, balanced with small trunk and middle buffers on long nets, spread 42 to
+  57 ps once routed; r34 balances them with delay buffers at the root and big buffers on the long
+  nets, and its ECO stage shifts each group by threshold voltage alone on the extracted top, which
+  took setup into tiles 1 and 3 from -188.6 to -150.1 ps before the other swaps brought the top to
+  -5.2 ps.
+
+What stays open at the top (r34): the odd group bus still climbs from the spine C band to spine A over
+tile 3 in one net, which no row allows to be repeated and which the router lengthens past its guide,
+so the last setup misses and most slew misses lie on it; the notch corner, where the port wires of the
+notch's two edges converge, left two shorts (r33 left one spacing violation at the west edge); one
+select register, clocked a level early on purpose, is 3.7 ps over the port skew limit; and the power
+plan reads 2.31% on VDD and 3.27% on VSS, worst among the block input repeaters at the notch corner of
+the spine C band and at a group bus driver in spine A, where the M8 straps between same-net bumps cost
+about 9 mV on top of the grid below M9, so meeting 1.9% needs more than this grid can give. Commit
+68853f8 adds a strip that keeps M2, M3 and M5 off the notch's west edge and 20% slew margin to the
+repair on the global route; run r35 tried both (see its record). Flat timing takes the ports'
+reference from the mean over the tiles' registers too, so the block input ports miss hold there
+while the top's sign-off meets it (r34: -84.4 ps of setup on `scan_in[17]` and -12.1 ps of hold on
+`in_data[523]`, against a reference register inside tile 6). The new band cells keep the spine C
+band at 64.4% and the control strip at 80.9% against the own utilization check's 61%. The clamp
+check, the UPF check, power-off, reset and scan shift simulations, the SLVT share, the clock level
+script and the IR maps pass on r34's final files.
 
 ## Tools
 
