@@ -124,10 +124,11 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
 repeats exactly only at a fixed thread count. The floorplan's global route ends with no overflow,
-but the routing stage's global route after the tree and repair still leaves some (5 in run r31),
+but the routing stage's global route after the tree and repair still leaves some (8 in run r34),
 so that stage needs `ALLOW_CONGESTION=1` to route through it, and `make signoff` needs it too,
 because the routing stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
-detailed router's last iteration. The last top (run r31) ran all 40, in about 60 minutes.
+detailed router's last iteration. The top runs r33 and r34 ran all 40, in 56 minutes (r33) and 88
+minutes (r34, beside r33's sign-off and r35's early stages).
 
 The metal ECO stage (`flow/pnr/top/route_eco.tcl`) is left out of `make final-top` and `make
 signoff` unless `TOP_METAL_ECO=1` is given. On the routed tile, as a trial of the script, its
