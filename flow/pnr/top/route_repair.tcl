@@ -18,10 +18,11 @@ estimate_parasitics -global_routing
 read_constraints_again
 report_corners
 
-# Slew keeps a fifth of the limit as margin, since routing lengthens the nets: r33's routed top had
-# 100 pins over the 320 ps limit at SS after its ECO, most at the ends of group bus nets, where this
-# stage's repair had left 10 on its own parameters, most of them on north edge ports.
-repair_design -slew_margin 20
+# Slew is repaired to the limit itself. A fifth of the limit as margin, tried in run r35 for r33's 100
+# slew misses after routing, took 1,628 buffers on this route where r34 took 639, and the detailed
+# route still held 2,442 violations after its ninth iteration (r34: 18), most of them in spine A
+# over column 1, so that run was stopped.
+repair_design
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 hold_block_inputs 1
 repair_hold 20
