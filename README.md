@@ -84,8 +84,10 @@ select register, clocked a level early on purpose, is 3.7 ps over the port skew 
 plan reads 2.31% on VDD and 3.27% on VSS, worst among the block input repeaters at the notch corner of
 the spine C band and at a group bus driver in spine A, where the M8 straps between same-net bumps cost
 about 9 mV on top of the grid below M9, so meeting 1.9% needs more than this grid can give. Commit
-68853f8 adds a strip that keeps M2, M3 and M5 off the notch's west edge and 20% slew margin to the
-repair on the global route; run r35 tried both (see its record). Flat timing takes the ports'
+68853f8 adds a strip that keeps M2, M3 and M5 off the notch's west edge, and run r35 tried it with
+20% slew margin on the repair on the global route; the margin more than doubled the repair's
+buffers, the detailed route stalled in spine A, and the run was stopped, so the margin is out again
+and the strip is not yet routed through. Flat timing takes the ports'
 reference from the mean over the tiles' registers too, so the block input ports miss hold there
 while the top's sign-off meets it (r34: -84.4 ps of setup on `scan_in[17]` and -12.1 ps of hold on
 `in_data[523]`, against a reference register inside tile 6). The new band cells keep the spine C
