@@ -128,3 +128,60 @@ proc clock_skew::skew_by_vt {hold_guard} {
   }
   return $swaps
 }
+
+# SELECT REGISTERS' PORT SKEW ON THE ROUTED TOP
+# The input stage's select registers are clocked one tree level early, each by a buffer of its own
+# (cts.tcl), and they are port registers too, which may lie no more than a share of the clock's period
+# from the mean clock arrival at every corner. On r34's routed top one of them lay 50.9 ps before the
+# mean at SS against 47.2 ps, where r33's had passed: the mean moves with the register tree from one
+# run to the next. A select register that lies within GUARD ps of the limit has its buffer moved to the
+# next slower threshold voltage, as often as that flavour exists, and the moves are timed on the
+# extracted top at both corners. Returns the swaps.
+proc clock_skew::select_offset {register} {
+  set worst {}
+  foreach scene {slow fast} {
+    set mean [mean_clock_arrival clk $scene]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $register/CLK] vertices] 0] rise]
+    set early [expr {$mean - [sta::time_sta_ui [dict get $arrival clk $scene]]}]
+    if {$worst eq {} || $early > $worst} {
+      set worst $early
+    }
+  }
+  return $worst
+}
+
+proc clock_skew::select_port_skew {share guard} {
+  set limit [expr {$share * [get_property [get_clocks clk] period]}]
+  set swaps {}
+  set buffers [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match clk_select_* [$inst getName]] ? $inst : [continue]}
+  }]
+  if {![llength $buffers]} {
+    error "select port skew: no select register buffer (clk_select_*) in the design"
+  }
+  foreach buffer $buffers {
+    set registers [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $registers] != 1} {
+      error "select port skew: [$buffer getName] clocks [llength $registers] registers, one expected"
+    }
+    set register [lindex $registers 0]
+    set early [select_offset $register]
+    set name [$buffer getName]
+    while {$early > $limit - $guard} {
+      set master [get_property [get_cells $name] ref_name]
+      set target [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+      if {$target eq $master} {
+        puts [format "SELECT PORT SKEW: %s lies %.1f ps before the mean, against %.1f ps, and %s has no slower flavour" \
+          $register $early $limit $name]
+        break
+      }
+      replace_cell [get_cells $name] $target
+      set early [select_offset $register]
+      lappend swaps [list $name $target]
+      puts [format "SELECT PORT SKEW: %s to %s, %s now %.1f ps before the mean against %.1f ps" $name $target $register $early $limit]
+    }
+  }
+  return $swaps
+}

@@ -337,6 +337,44 @@ foreach inst $ready_cells {
 }
 puts "IN_READY: [join [lmap inst $ready_cells {$inst getName}] {, }] moved below the pin"
 
+# DRIVER SIZES
+# The pair and column ORs of tiles 2 and 6 and of the odd pair are OR2x2 gates beside their tile pins,
+# and 512 of them drive a result bit some 110 um along spine A to its output stage gate. Routed, such
+# a net carried about 50 fF, 21 of the 62 pins over the slew limit at SS were their far ends, and the
+# threshold voltage swaps of the ECO had no faster flavour left for them (run r34). A two-input gate
+# of drive 2 whose net spans more than 100 um takes the same function at drive 6 in its place, which
+# is 0.324 um wider, where a driver buffer beside it would take 0.54 um and a stage. The clamps stay
+# as they are, since their inputs sit on the tile output nets, which the flow never changes.
+set sized 0
+foreach inst [$block getInsts] {
+  if {[string match u_clamp_* [$inst getName]] || [$inst isFixed]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {![regexp {^((AND|OR)2)x2(_ASAP7_75t_(R|L|SL))$} [$master getName]  -> function - flavour]} {
+    continue
+  }
+  set larger [[ord::get_db] findMaster ${function}x6$flavour]
+  set net [[$inst findITerm Y] getNet]
+  if {$larger eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [ord::microns_to_dbu 100]} {
+    continue
+  }
+  $inst swapMaster $larger
+  incr sized
+}
+puts "DRIVER SIZES: $sized two-input gates to drive 6"
+
 # DRIVER BUFFERS
 # The group bus muxes and the output stage's bypass gates are x1 gates that
 # drive 60 to 200 um of wire, and repair_design strings two or three small
@@ -425,6 +463,39 @@ proc band_repeater {net loads pin_x name} {
   $buffer setPlacementStatus PLACED
   $::band_group addInst $buffer
 }
+# The port buffers of the north edge's inputs start near their pins, so the distance test below
+# passes them by, but the legalizer, which keeps cells of no group out of the fenced band and strip,
+# then carried them down to spine A: ring_in_data's port nets ran about 180 um from the pin with no
+# repeater, and six of them read 337 to 407 ps of slew at SS, while scan_in[15], [16], [19] and [20]
+# ran down to spine A and back up to tiles 5 and 7 (run r34). Each such port buffer moves to the
+# spine C band's middle row below its pin and joins the band's group, as the north edge outputs'
+# buffers do below.
+set die_top [[$block getDieArea] yMax]
+set north_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set loads [[$bterm getNet] getITerms]
+  if {[$pin_box yMax] < $die_top || [llength $loads] != 1} {
+    continue
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    continue
+  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [[$port_buffer getMaster] getWidth])}]
+  $port_buffer setLocation $x [middle_row_y spine_c_band]
+  $port_buffer setPlacementStatus PLACED
+  if {[$port_buffer getGroup] ne "NULL"} {
+    [$port_buffer getGroup] removeInst $port_buffer
+  }
+  $band_group addInst $port_buffer
+  incr north_inputs
+}
+puts "NORTH EDGE INPUTS: $north_inputs port buffers moved to the spine C band"
 set input_repeated 0
 set unbuffered 0
 foreach bterm [$block getBTerms] {
