@@ -17,6 +17,18 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The half perimeter of the box around a net's instance pins, in database units.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # FENCE MEMBERS
 # Cells added in this stage belong to no group, and the legalizer keeps them
 # out of the fenced spine C band and control strip however near they lie. A
@@ -359,14 +371,7 @@ foreach inst [$block getInsts] {
   if {$larger eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [net_span $net]
   if {$span <= [ord::microns_to_dbu 100]} {
     continue
   }
@@ -398,14 +403,7 @@ foreach net [$block getNets] {
   if {[$driver_master isBlock] || ![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XOR|XNOR|MAJ|INV|SDFH|DFFH|DFFASRHQN)[0-9]*x(1|p[0-9]+)_} [$driver_master getName]]} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [net_span $net]
   if {$span <= [ord::microns_to_dbu 60]} {
     continue
   }
@@ -463,6 +461,17 @@ proc band_repeater {net loads pin_x name} {
   $buffer setPlacementStatus PLACED
   $::band_group addInst $buffer
 }
+# A port buffer moves to the spine C band's middle row below its pin and joins the band's group.
+proc to_band {port_buffer pin_box} {
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {min(max($pin_x, [$::band_box xMin]), [$::band_box xMax] - [[$port_buffer getMaster] getWidth])}]
+  $port_buffer setLocation $x [middle_row_y spine_c_band]
+  $port_buffer setPlacementStatus PLACED
+  if {[$port_buffer getGroup] ne "NULL"} {
+    [$port_buffer getGroup] removeInst $port_buffer
+  }
+  $::band_group addInst $port_buffer
+}
 # The port buffers of the north edge's inputs start near their pins, so the distance test below
 # passes them by, but the legalizer, which keeps cells of no group out of the fenced band and strip,
 # then carried them down to spine A: ring_in_data's port nets ran about 180 um from the pin with no
@@ -485,14 +494,7 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$port_buffer getMaster] getName]]} {
     continue
   }
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [[$port_buffer getMaster] getWidth])}]
-  $port_buffer setLocation $x [middle_row_y spine_c_band]
-  $port_buffer setPlacementStatus PLACED
-  if {[$port_buffer getGroup] ne "NULL"} {
-    [$port_buffer getGroup] removeInst $port_buffer
-  }
-  $band_group addInst $port_buffer
+  to_band $port_buffer $pin_box
   incr north_inputs
 }
 puts "NORTH EDGE INPUTS: $north_inputs port buffers moved to the spine C band"
@@ -550,14 +552,7 @@ foreach bterm [$block getBTerms] {
     error "NORTH EDGE OUTPUTS: [$bterm getName] has no port buffer"
   }
   set port_buffer [$driver getInst]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set x [expr {min(max($pin_x, [$band_box xMin]), [$band_box xMax] - [[$port_buffer getMaster] getWidth])}]
-  $port_buffer setLocation $x [middle_row_y spine_c_band]
-  $port_buffer setPlacementStatus PLACED
-  if {[$port_buffer getGroup] ne "NULL"} {
-    [$port_buffer getGroup] removeInst $port_buffer
-  }
-  $band_group addInst $port_buffer
+  to_band $port_buffer $pin_box
   incr north_moved
 }
 puts "NORTH EDGE OUTPUTS: $north_moved port buffers moved to the spine C band"
