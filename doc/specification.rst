@@ -494,6 +494,14 @@ The RTL is frozen, and with it the outline below. Both follow from the synthesiz
 utilization in the tile and 56% in the top-logic regions, as the floorplan script computes them. A
 later RTL change needs a reason from a report, a review finding or a failing test.
 
+The spine C band and the control strip inside that outline were sized again after run r37, for a
+reason from the own utilization check: sized from the synthesized cells alone, with the band's rows
+rounded down to seven, the placed band held 64.4% and the strip 80.9% of their rows in run r34, and
+70.3% and 81.6% in run r37, against the check's 61%. Each now takes what placement added to it in
+r37 as an allowance (20% and 60%), and the band's rows are rounded up, which gives nine rows and a
+6.480 um wide strip. The bounding box, the L area, the tile sites, the channels and spine A keep their
+sizes. On the placed top of the global route trial r38 the band held 54.7% and the strip 52.5%.
+
 The outline is an L, three tile sites across and three up, with the north-east site notched for the
 color cache. From south to north the rows are tile row 0, spine A, tile row 1, spine C, tile row 2 and
 a control strip. Sites are given as (column, row) from the south-west corner.
@@ -547,14 +555,17 @@ clock, alternating on M3 and M5.
    * - Top logic
      - 3,192 flip-flops, 4,144 clamps (518 per tile) and 13,802 logic cells in all before placement.
        Spine A takes 13,904 cells and 2,141 port buffers plus 30% for repeaters, 3,108 um2; the
-       spine C band 1,552 cells, 360 um2
+       spine C band 1,552 cells and the odd bus repeaters, 360 um2, plus 20% for what placement
+       adds, 432 um2; the control strip 26 cells, 9.5 um2, plus 60%, 15.2 um2
    * - Spine A
      - 18.360 um tall across the whole outline: rows of 325.296 x 17.280 um (5,621 um2, of which 56%
        holds the 3,108 um2) and a 0.54 um halo on each side, with one row of bump sites on its
        centerline
    * - Spine C band and channels
-     - spine C 11.880 um, whose 1.890 um band holds the clamps and the pair OR of tiles 5 and 7;
-       plain channels 11.664 um
+     - spine C 11.880 um, whose band of nine rows, 2.430 um (791 um2, of which 56% holds the
+       432 um2), holds the clamps and the pair OR of tiles 5 and 7; plain channels 11.664 um
+   * - Control strip
+     - 16 rows, 6.480 x 4.320 um (28.0 um2 for 15.2 um2 at 56%), at the west end of the north edge
    * - Outline
      - bounding box 327.888 x 275.400 um (90,300 um2) with the notch of 101.952 x 85.320 um blocked,
        81,602 um2 of L
@@ -565,10 +576,12 @@ The clamps and column OR of a bus bit sit at that bit's tile pins. ``IN_REG`` an
 are spread in bit order from 65% of column 1's width to 95% of column 2's, over the foot of the
 column 1/2 channel, where the odd bits come down from the notch's west edge. The even bits come down
 across tile 6 from the notch's south edge and reach their registers within about 47 um of their
-pins. An output flop sits above its pin. Each group bus bit gets one repeater per column, and each
+pins. An output flop sits above its pin. The pair and column ORs whose result bit runs more than 100 um
+to its output stage gate, those of tiles 2 and 6 and of the odd pair, are OR2x6: as OR2x2 their
+routed nets carried about 50 fF and gave 21 of the 62 pins over the slew limit in run r34. Each group bus bit gets one repeater per column, and each
 group bus mux or bypass gate whose net spans more than 60 um drives it through a BUFx6f beside it,
 where chains of small repeaters filled spine A above column 1 (run r20). A band
-along spine C, seven rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the
+along spine C, nine rows across all three columns, holds the clamps and OR of tiles 5 and 7 and the
 odd group bus. That bus climbs from its driver to the band at the bit's tile pins in the driver's
 column, over tile 4 or tile 6, runs west along spine C, and comes down to column 0 across tile 3.
 In each column, the bit's loads in spine A (tiles 1 and 3 and the output stage) hang on a BUFx4f of
@@ -588,8 +601,13 @@ r30).
 
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
-port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The ring and scan
-inputs of the north edge, which run about 180 um down to spine A, get the same repeater (run r25).
+port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The north edge's
+inputs that have a port buffer, the ring, power-control and most scan inputs, have it in the spine C
+band below their pin, about 88 um from it: the placer left those buffers near their pins and the
+legalizer then carried them down to spine A, 180 um from the pin with no repeater, where six ring
+inputs read up to 407 ps of slew and four scan inputs of tiles 5 and 7 ran down and back up again
+(run r34). Scan inputs that go straight to a scan flop, with no port buffer, get the repeater when
+their flop lies more than 150 um away (run r25).
 ``scan_mode``, which the flow's constraints hold by case analysis and so leave without a port buffer,
 gets one there too: its port's driving cell drove two gates in spine A with 430 ps of slew (run r33).
 The ring and scan outputs' port buffers sit in the spine C band below their north edge pins, about
@@ -745,7 +763,12 @@ because they start the top's longest paths, through the group bus to the tiles a
 and their own inputs have over 230 ps of setup slack (runs r22 and r23). Each has a BUFx8 of its own
 beside it, fed from the net ahead of its leaf buffer's driver. Hung directly on the net ahead of the
 leaf buffer, among its other loads, one of them saw 60.9 ps of clock slew at TT against the 60 ps
-limit (run r31).
+limit (run r31). Since they are port registers as well, they may lie no more than 5% of the clock's
+period (47.2 ps) from the mean clock arrival, and the mean moves with the register tree from one run
+to the next: r33's passed, and on r34's routed top ``beat0_select[1]`` lay 50.9 ps before the mean
+at SS. The ECO stage therefore moves the buffer of a select register that lies within 3 ps of that
+limit at SS or FF to the next slower threshold voltage, after the tiles' groups have moved; on r34's
+extracted top this took the register to 43.0 ps with one buffer on RVT.
 
 The control stage's ready register and the core reset synchronizer, at the east end of the spine C
 band, share a leaf buffer that is fed one level earlier than the tree builder fed it: its driver sits

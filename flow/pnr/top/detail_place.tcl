@@ -476,11 +476,18 @@ proc to_band {port_buffer pin_box} {
 # passes them by, but the legalizer, which keeps cells of no group out of the fenced band and strip,
 # then carried them down to spine A: ring_in_data's port nets ran about 180 um from the pin with no
 # repeater, and six of them read 337 to 407 ps of slew at SS, while scan_in[15], [16], [19] and [20]
-# ran down to spine A and back up to tiles 5 and 7 (run r34). Each such port buffer moves to the
-# spine C band's middle row below its pin and joins the band's group, as the north edge outputs'
-# buffers do below.
+# ran down to spine A and back up to tiles 5 and 7 (run r34). Moved to the spine C band below their
+# pins, all of them, the buffers of the inputs whose loads lie in spine A then drove 90 um and more
+# down to them: the ring inputs' gates read up to 512 ps of slew, and scan_in[9] missed setup into
+# tile 2 by 40.4 ps (run r37). So a port buffer whose loads lie nearer the band than spine A (tiles
+# 5 and 7, the band and the control strip) moves to the band's middle row below its pin and joins the
+# band's group, and any other moves to spine A's middle row at the centre of its loads, where the
+# distance test below gives its port net a repeater in the band.
 set die_top [[$block getDieArea] yMax]
-set north_inputs 0
+set band_middle [expr {([$band_box yMin] + [$band_box yMax]) / 2}]
+set spine_a_middle [middle_row_y spine_a]
+set north_band 0
+set north_spine_a 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
     continue
@@ -494,10 +501,33 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$port_buffer getMaster] getName]]} {
     continue
   }
-  to_band $port_buffer $pin_box
-  incr north_inputs
+  set xs {}
+  set ys {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $ys]} {
+    error "NORTH EDGE INPUTS: the port buffer [$port_buffer getName] of [$bterm getName] drives nothing"
+  }
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {abs($load_y - $band_middle) < abs($load_y - $spine_a_middle)} {
+    to_band $port_buffer $pin_box
+    incr north_band
+  } else {
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    $port_buffer setLocation [expr {$load_x - [[$port_buffer getMaster] getWidth] / 2}] $spine_a_middle
+    $port_buffer setPlacementStatus PLACED
+    if {[$port_buffer getGroup] ne "NULL"} {
+      [$port_buffer getGroup] removeInst $port_buffer
+    }
+    incr north_spine_a
+  }
 }
-puts "NORTH EDGE INPUTS: $north_inputs port buffers moved to the spine C band"
+puts "NORTH EDGE INPUTS: $north_band port buffers moved to the spine C band, $north_spine_a to spine A beside their loads"
 set input_repeated 0
 set unbuffered 0
 foreach bterm [$block getBTerms] {

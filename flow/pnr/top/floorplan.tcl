@@ -87,6 +87,16 @@ set band_area [cell_area $band_cells]
 set band_repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set band_area [expr {$band_area + 3 * 512 * [um [$band_repeater getWidth]] * [um [$band_repeater getHeight]]}]
 set control_area [cell_area $control_cells]
+# Placement adds cells to both fenced regions as well: the block input repeaters, the north edge
+# ports' buffers and the odd pair's ORs at drive 6 to the band, the repair buffers of the north edge
+# ports to the control strip. Sized from the synthesized cells alone, with the band's rows rounded
+# down, the placed band held 64.4% and the strip 80.9% of their rows (run r34), and 70.3% and 81.6%
+# (run r37), where placement had added 20% to the band's estimate of 359.7 um2 and 60% to the strip's
+# 9.5 um2. Both are sized with those shares.
+set band_allowance 0.20
+set control_allowance 0.60
+set band_area [expr {$band_area * (1 + $band_allowance)}]
+set control_area [expr {$control_area * (1 + $control_allowance)}]
 set spine_area [cell_area $spine_cells]
 
 # Every signal port gets a buffer at placement, and those land in spine A.
@@ -119,7 +129,7 @@ set spine_a_rows [expr {int(ceil($spine_area / $utilization / $spine_a_rows_widt
 set spine_a [expr {$spine_a_rows + 2 * $halo}]
 
 set band_width [expr {3 * $tile_width + 2 * $channel}]
-set band_rows [expr {int(round($band_area / $utilization / $band_width / $row)) * $row}]
+set band_rows [expr {int(ceil($band_area / $utilization / $band_width / $row)) * $row}]
 if {$band_rows + 2 * $halo > $spine_c} {
   error "spine C band needs $band_rows um, more than the channel holds"
 }
@@ -146,8 +156,9 @@ set notch_y $row_y(2)
 set die_area [expr {$die_width * $die_height}]
 set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
 
-puts [format "TOP CELLS: spine A %d cells, %d port buffers and %.0f%% for repeaters %.1f um2, spine C band %d cells %.1f um2, control strip %d cells %.1f um2" \
-  [llength $spine_cells] $port_count [expr {100 * $repeater_allowance}] $spine_area [llength $band_cells] $band_area [llength $control_cells] $control_area]
+puts [format "TOP CELLS: spine A %d cells, %d port buffers and %.0f%% for repeaters %.1f um2, spine C band %d cells and %.0f%% for placement %.1f um2, control strip %d cells and %.0f%% for placement %.1f um2" \
+  [llength $spine_cells] $port_count [expr {100 * $repeater_allowance}] $spine_area [llength $band_cells] \
+  [expr {100 * $band_allowance}] $band_area [llength $control_cells] [expr {100 * $control_allowance}] $control_area]
 puts [format "TOP SIZE: tile site %.3f x %.3f um, channels %.3f um, spine C %.3f um, halo %.2f um" \
   $tile_width $tile_height $channel $spine_c $halo]
 puts [format "TOP SIZE: spine A %.3f um = rows %.3f x %.3f um (%.1f um2 at %.0f%% needs %.1f um2) + 2 x halo" \
