@@ -601,13 +601,17 @@ r30).
 
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
-port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The north edge's
-inputs that have a port buffer, the ring, power-control and most scan inputs, have it in the spine C
-band below their pin, about 88 um from it: the placer left those buffers near their pins and the
-legalizer then carried them down to spine A, 180 um from the pin with no repeater, where six ring
-inputs read up to 407 ps of slew and four scan inputs of tiles 5 and 7 ran down and back up again
-(run r34). Scan inputs that go straight to a scan flop, with no port buffer, get the repeater when
-their flop lies more than 150 um away (run r25).
+port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The placer left
+the port buffers of the north edge's inputs near their pins, and the legalizer then carried them
+down to spine A, 180 um from the pin with no repeater, where six ring inputs read up to 407 ps of
+slew and four scan inputs of tiles 5 and 7 ran down and back up again (run r34). A port buffer whose
+loads lie nearer the spine C band than spine A (tiles 5 and 7, the band, the control strip) now sits
+in the band below its pin, about 88 um from it, and any other sits in spine A's middle row at the
+centre of its loads, where the 150 um rule gives its port net the band repeater. Moved to the band
+all of them, those with loads in spine A drove 90 um and more down to them, the ring inputs' gates
+read up to 512 ps of slew and ``scan_in[9]`` missed setup into tile 2 by 40.4 ps (run r37). Scan
+inputs that go straight to a scan flop, with no port buffer, get the repeater when their flop lies
+more than 150 um away (run r25).
 ``scan_mode``, which the flow's constraints hold by case analysis and so leave without a port buffer,
 gets one there too: its port's driving cell drove two gates in spine A with 430 ps of slew (run r33).
 The ring and scan outputs' port buffers sit in the spine C band below their north edge pins, about
