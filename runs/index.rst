@@ -362,3 +362,75 @@ period, with placement parasitics unless a record says otherwise.
      - c2478f2
      - the tiles' clock branch balanced again by size on the global route: the extracted spread
        grows to 50 ps and setup to -86.5 ps, so the flow drops that step
+   * - `r33 <r33_top_mean_arrival_fitted_rc.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -29.8 (extracted, after the ECO)
+     - -51.7
+     - +8.7 (FF)
+     - 17 (after the tree); 15 (routing stage)
+     - 1 spacing violation at the notch
+     - 67,525 (with tiles)
+     - b738561
+     - the tree balanced on the tile's mean register arrival, wires estimated with fitted values:
+       the extracted miss before the ECO falls from -243.8 to -152.4 ps
+   * - `r34 <r34_top_branch_at_root_clock_skew_eco.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -5.2 (extracted, after the ECO)
+     - -9.8
+     - +7.3 (FF)
+     - 14 (after the tree); 8 (routing stage)
+     - 2 shorts at the notch corner; lvs fails on them
+     - 67,536 (with tiles)
+     - a73329a
+     - the tiles' groups balanced by delay buffers at the root and shifted by threshold voltage in
+       the ECO; a select register 3.7 ps over the port skew limit
+   * - `r35 <r35_top_notch_strip_slew_margin.rst>`_
+     - top
+     - detailed route (scratch build, stopped)
+     - +19.6 (repaired global route)
+     - 0
+     - n/a
+     - 9 (after the tree)
+     - 2,446 violations after 9 iterations
+     - 67,776 (with tiles)
+     - 68853f8
+     - 20% slew margin on the repair doubled its buffers and stalled the detailed route in spine A,
+       so the margin is out again
+   * - `r36 <r36_make_signoff_notch_strip.rst>`_
+     - both
+     - make signoff from a clean clone (release run)
+     - +0.014 (top, ``signoff``)
+     - 0
+     - +14.9 (FF)
+     - 14 (after the tree); 14 (routing stage)
+     - 0 violations after 13 iterations; drc passes
+     - 67,371 (with tiles, after the tree)
+     - b097eb4
+     - tile SIGNOFF PASS; the top's routing, lvs, slack and clocks pass, ir and electrical stay open
+       (66 slew misses, VSS 3.25%)
+   * - `r37 <r37_top_drive6_ors_north_inputs_select_guard.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -40.4 (top, ``signoff``)
+     - -40.4
+     - +9.8 (FF)
+     - 3 (after the tree); 20 (routing stage)
+     - 6 M2 spacing violations at tile 4's west edge
+     - 67,455 (with tiles, after the tree)
+     - c954f9d
+     - drive-6 result ORs and the select register guard work; north edge input buffers in the band
+       miss setup on scan_in[9] and add slew misses, so the flow takes that back in part
+   * - `r38 <r38_top_region_sizing_global_route.rst>`_
+     - top
+     - global route (two scratch trials)
+     - 0 (repaired global route, TNS)
+     - 0
+     - 0 (TNS)
+     - 18 and 21 (after the tree)
+     - n/a
+     - n/a
+     - 5447d3b
+     - the band and the control strip sized with allowances meet the utilization check at placement
+       (54.7% and 52.5%)
