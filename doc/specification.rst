@@ -772,7 +772,8 @@ period (47.2 ps) from the mean clock arrival, and the mean moves with the regist
 to the next: r33's passed, and on r34's routed top ``beat0_select[1]`` lay 50.9 ps before the mean
 at SS. The ECO stage therefore moves the buffer of a select register that lies within 3 ps of that
 limit at SS or FF to the next slower threshold voltage, after the tiles' groups have moved; on r34's
-extracted top this took the register to 43.0 ps with one buffer on RVT.
+extracted top this took the register to 43.0 ps with one buffer on RVT, and in run r37 three
+buffers moved and the worst port skew read 37.0 ps.
 
 The control stage's ready register and the core reset synchronizer, at the east end of the spine C
 band, share a leaf buffer that is fed one level earlier than the tree builder fed it: its driver sits
