@@ -58,6 +58,7 @@ Both regions now meet the check at placement. The repaired global route reads no
 builds, as in every run before; the extracted top has always read worse than it, so this trial does
 not tell whether the detailed route and the ECO fare better or worse. The global route before repair
 reads twice r37's setup TNS, and the tile 5 group again lies late (611 ps against 533 to 550 ps for
-the other tiles), which the ECO's clock shift has to take back. A full run of this flow, r39, had
-not ended when this record was written.
+the other tiles), which the ECO's clock shift has to take back. A full run of this flow at
+``THREADS=8``, r39, read overflow 7 on the global route after the tree and was stopped in its
+detailed route, with its databases up to the repair on the global route kept for the next start.
 

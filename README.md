@@ -76,7 +76,8 @@ Since the release run r29, the top has changed in these ways (runs r31 to r37):
 - after r36 and r37: result ORs that drive more than 100 um are OR2x6, north edge input port
   buffers sit in the band only when their loads lie nearer it, and the band and control strip are
   sized with allowances (nine rows and a 6.48 um strip). Those after r37 have been taken through the
-  global route only (r38); the run r39 on them had not ended when this status was written.
+  global route only (r38); the run r39 on them (overflow 7 after the tree at eight threads) was stopped in its
+  detailed route.
 
 What stays open at the top: the static drop, worst among the block input repeaters at the notch
 corner of the spine C band (VSS) and at a group bus driver in spine A (VDD), where the M8 straps
