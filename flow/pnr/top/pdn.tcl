@@ -77,9 +77,13 @@ proc in_notch {x1 y1 x2 y2} {
 # on the site nearest the tile's centre and VSS on the other. The tiles
 # under the notch swap the two, so that VSS sites lie above and below the
 # east end of spine A. Over top logic every third column carries VSS and
-# the others VDD, because VSS also draws on the tiles' sites.
+# the others VDD, because VSS also draws on the tiles' sites. Pads are
+# 24 um wide, about half the pitch. At 16 um each fed seven straps, and
+# the static drop read 2.34%, 3.25% and 2.05% on VDD, VSS and VDD_CMP
+# (run r36), where 24 um pads with the grid below read 1.62%, 1.81% and
+# 1.70% on r36's placement.
 set bump_pitch 50.0
-set pad 16.0
+set pad 24.0
 set spine_a [lsearch -inline -index 0 $across top]
 set bump_y0 [expr {([lindex $spine_a 1] + [lindex $spine_a 2]) / 2}]
 proc pad_tile {x y} {
@@ -162,11 +166,15 @@ foreach box $tile_boxes {
 # the pads of other nets. Power straps are VDD_CMP over the tile rows and
 # VDD over the spines and the control strip. Each channel carries one VDD
 # strap, which joins spine C and the control strip to spine A, and one
-# VDD_CMP strap, which joins the tile rows into one VDD_CMP mesh. Straps of
-# 1.4 um at 4.8 um pitch keep the 1.0 um spacing that the technology LEF
-# asks beside shapes wider than 1.0 um.
-set strap_width 1.4
-set strap_pitch 4.8
+# VDD_CMP strap, which joins the tile rows into one VDD_CMP mesh. Straps
+# keep the 1.0 um that the rule deck asks between long M8 and M9 edges.
+# Over the tiles and spines they are 2.0 um wide, the layers' maximum, at
+# 6.0 um pitch. A channel has room for only one such pair, so the channels
+# keep straps of 1.4 um at 4.8 um pitch, two pairs each.
+set strap_width 2.0
+set strap_pitch 6.0
+set channel_strap_width 1.4
+set channel_strap_pitch 4.8
 foreach net {VDD VDD_CMP VSS} {
   set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
@@ -214,10 +222,10 @@ proc m9_strap {net x1 y1 x2 y2} {
     strap $net M9 $x1 $y $x2 $y2
   }
 }
-proc strap_starts {low high} {
-  set pairs [expr {int(($high - $low + $::strap_pitch / 2 - $::strap_width) / $::strap_pitch)}]
-  set first [on_grid [expr {($low + $high - $pairs * $::strap_pitch + $::strap_pitch / 2 - $::strap_width) / 2}]]
-  return [lmap i [lsearch -all [lrepeat $pairs x] x] {expr {$first + $i * $::strap_pitch}}]
+proc strap_starts {low high width pitch} {
+  set pairs [expr {int(($high - $low + $pitch / 2 - $width) / $pitch)}]
+  set first [on_grid [expr {($low + $high - $pairs * $pitch + $pitch / 2 - $width) / 2}]]
+  return [lmap i [lsearch -all [lrepeat $pairs x] x] {expr {$first + $i * $pitch}}]
 }
 proc on_grid {value} {
   return [expr {round($value / 0.004) * 0.004}]
@@ -254,11 +262,15 @@ foreach band $across {
     continue
   }
 
-  # Spine A: VSS also reaches it down the M9 straps from the tiles' sites,
-  # so four of its seven straps carry VDD along the spine.
-  if {$kind eq "top" && $y2 - $y1 > 3 * $strap_pitch} {
-    set nets {VSS VDD VDD VSS VDD VDD VSS}
+  # Spine A, the band of the bump row: six straps as wide as the spine
+  # allows carry the spine's current along it. VSS also reaches the spine
+  # down the M9 straps from the tiles' sites.
+  if {$kind eq "top" && $y1 < $bump_y0 && $y2 > $bump_y0} {
+    set nets {VSS VDD VSS VDD VDD VSS}
     set gap [expr {($y2 - $y1 - [llength $nets] * $strap_width) / ([llength $nets] - 1)}]
+    if {$gap < 1.0} {
+      error "spine A is too narrow for [llength $nets] M8 straps"
+    }
     set y $y1
     foreach net $nets {
       set strap_y [on_grid $y]
@@ -267,7 +279,7 @@ foreach band $across {
     }
     continue
   }
-  foreach start [strap_starts $y1 $y2] {
+  foreach start [strap_starts $y1 $y2 $strap_width $strap_pitch] {
     set vss_y [on_grid $start]
     set power_y [on_grid [expr {$vss_y + $strap_pitch / 2}]]
     set right [expr {[in_notch 0 $vss_y $die_width [expr {$power_y + $strap_width}]] ? $notch_x - $halo : $die_width}]
@@ -278,14 +290,16 @@ foreach band $across {
 
 foreach zone $up {
   lassign $zone kind x1 x2
+  set width [expr {$kind eq "top" ? $channel_strap_width : $strap_width}]
+  set pitch [expr {$kind eq "top" ? $channel_strap_pitch : $strap_pitch}]
   set index 0
-  foreach start [strap_starts $x1 $x2] {
+  foreach start [strap_starts $x1 $x2 $width $pitch] {
     set vss_x [on_grid $start]
-    set power_x [on_grid [expr {$vss_x + $strap_pitch / 2}]]
-    set top [expr {[in_notch $vss_x 0 [expr {$power_x + $strap_width}] $die_height] ? $notch_y - $halo : $die_height}]
-    m9_strap VSS $vss_x 0 [expr {$vss_x + $strap_width}] $top
+    set power_x [on_grid [expr {$vss_x + $pitch / 2}]]
+    set top [expr {[in_notch $vss_x 0 [expr {$power_x + $width}] $die_height] ? $notch_y - $halo : $die_height}]
+    m9_strap VSS $vss_x 0 [expr {$vss_x + $width}] $top
     if {$kind eq "top"} {
-      m9_strap [expr {$index % 2 ? "VDD_CMP" : "VDD"}] $power_x 0 [expr {$power_x + $strap_width}] $top
+      m9_strap [expr {$index % 2 ? "VDD_CMP" : "VDD"}] $power_x 0 [expr {$power_x + $width}] $top
       incr index
       continue
     }
@@ -322,10 +336,12 @@ add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 # A full via stack from an M5 strap to an M8 strap is as tall as the M8
 # strap and cut every M6 track under it, every 2.7 um along the spines, so
-# the stacks keep two cut rows. pdngen's V6 cuts in these stacks stand 34 nm
-# apart, where the rules want 45 (1,899 V6.S.1-2-3 markers in run r20), so
-# the cuts keep 80 nm rows and one column.
-add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
+# the stacks keep four cut rows, which block five M6 tracks under each
+# strap. With two rows the stacks took 2.2 mV of the worst VDD drop in
+# spine A (run r36's placement). pdngen's V6 cuts in these stacks stand
+# 34 nm apart, where the rules want 45 (1,899 V6.S.1-2-3 markers in run
+# r20), so the cuts keep 80 nm rows and one column.
+add_pdn_connect -grid top_grid -layers {M5 M8} -max_rows 4 -cut_pitch {0.34 0.08}
 
 # TILE GRID
 # Sparse M6 and M7 straps join the tiles' M5 pins to the mesh, leaving
@@ -347,7 +363,11 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # The channels hold no rows, so their M5 stays free for the signals that
 # climb between the spines. Obstructions keep the M5 stripes out of them
-# while pdngen runs.
+# while pdngen runs. They reach no further than the tiles in y, since a
+# halo there cut the stripes short of the spines' outer rails, whose M2 to
+# M5 stacks pdngen then left out: the top rail of the spine C band had
+# none for 16 um beside the notch corner, and VSS read 3.25% there (run
+# r36).
 set channel_blocks {}
 foreach zone $up {
   lassign $zone kind x1 x2
@@ -358,7 +378,7 @@ foreach zone $up {
     lassign $band band_kind y1 y2
     if {$band_kind eq "tiles"} {
       lappend channel_blocks [odb::dbObstruction_create $block [$tech findLayer M5] \
-        [dbu [expr {$x1 - $halo}]] [dbu [expr {$y1 - $halo}]] [dbu [expr {$x2 + $halo}]] [dbu [expr {$y2 + $halo}]]]
+        [dbu [expr {$x1 - $halo}]] [dbu $y1] [dbu [expr {$x2 + $halo}]] [dbu $y2]]
     }
   }
 }
