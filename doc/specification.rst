@@ -634,22 +634,28 @@ near where they reach spine A.
 Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles,
 where the global route takes no derating on M6 and M7. After the tree, the global route also takes
 half of M2 and M4 inside spine A, so that wires along the spine run on M6 and the lower layers stay
-with the cells' own wiring (run r18). M8 and M9 carry power only, and the M5 to M8 via stacks in the
-spines keep two cut rows, so M6 runs under the M8 straps. Their V6 cuts keep one column at an 80 nm
+with the cells' own wiring (run r18). Spine C takes the same from the tiles below it to the top of
+its band, because the odd group bus ran along the band on up to 113 um of M2 and read up to 614 ps of
+slew (run r39). M8 and M9 carry power only, and the M5 to M8 via stacks in the spines keep four cut
+rows, so M6 runs under the M8 straps. Their V6 cuts keep one column at an 80 nm
 row pitch, because the grid generator's 66 nm pitch breaks V6 spacing. The tile grid keeps 0.54 um
 beside the tiles and half a row above and below them, because the outer VSS rails of both spines lie
 on the edge of a full halo, and the grid generator drops every via stack that reaches into it. Those
 rails then read up to 335 mV of drop (run r20).
 
-M8 and M9 straps are 1.4 um wide at a 4.8 um pitch, which keeps the 1.0 um gap that the technology
-LEF asks beside shapes wider than 1.0 um. Spine A carries seven M8 straps, four VDD and three VSS, and
-the spine C band a 0.696 um VDD and VSS pair on its rows. M5 stripes of each rail stand every 2.7 um in
-the spines and the control strip, and the channels keep their M5 for signals. The tile grid's M6
-stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
+Over the tiles and spines, M8 and M9 straps are 2.0 um wide, the layers' maximum, at a 6.0 um pitch,
+which keeps the 1.0 um gap that the rule deck asks between long M8 and M9 edges. The channels have
+room for only one such pair, and each must carry a VDD and a VDD_CMP strap, so their straps stay
+1.4 um wide at a 4.8 um pitch. Spine A carries six M8 straps, three VDD and three VSS, and the spine C
+band a 0.696 um VDD and VSS pair on its rows. M5 stripes of each rail stand every 2.7 um in the
+spines and the control strip, and the channels keep their M5 for signals. The obstructions that keep
+the grid's M5 out of the channels reach no further than the tiles, because with a halo they cut the
+stripes short of the spines' outer rails, and the top rail of the spine C band then had no stack for
+16 um beside the notch corner (run r36, VSS 3.25%). The tile grid's M6 stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
 and VSS on the other, except under the notch, where the two swap so that VSS sites lie above and
 below the east end of spine A. Over top logic every third column carries VSS and the others VDD,
-which gives 7 VDD, 11 VSS and 8 VDD_CMP sites. Every M9 strap under a pad takes the pad's net, so
-that a bump feeds about seven straps. The east end of spine C lies under the notch and has no site,
+which gives 7 VDD, 11 VSS and 8 VDD_CMP sites. Pads are 24 um wide, about half the pitch, and every
+M9 strap under a pad takes the pad's net, so that a bump feeds about eight straps. The east end of spine C lies under the notch and has no site,
 so over tile 6 the power straps outside its VDD_CMP pad carry VDD up from spine A (run r24).
 
 .. list-table:: Routing cuts (first plan, M7 ends of M6 runs counted)

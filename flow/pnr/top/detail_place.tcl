@@ -2,6 +2,7 @@ source [file dirname [info script]]/../platform.tcl
 source [file dirname [info script]]/../checks.tcl
 
 read_db $build_dir/place_gp.odb
+set ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]]
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 # The top's long nets run on M6 and M7 over the tiles, so signal wires are
@@ -123,7 +124,9 @@ build_fanout_tree [$block findNet clamp_pass]
 # Synthesis gives the group bus and output selects and the bypass flag
 # a tree of 57 to 114 BUFx3 in three or four levels, which took 230 ps from
 # the select register to its muxes (run r18). Such trees are taken apart
-# and built again by location.
+# and built again by location. A port buffer stays, since destroying its
+# net would take the port with it: scan_out[1]'s buffer, after a select
+# register at a chain's end, went so in run r39.
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -139,9 +142,10 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal]} {
           continue
         }
-        if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-          lappend buffers [$iterm getInst]
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        set load [$iterm getInst]
+        if {[string match BUFx* [[$load getMaster] getName]] && ![llength [[[$load findITerm Y] getNet] getBTerms]]} {
+          lappend buffers $load
+          lappend next [[$load findITerm Y] getNet]
         } else {
           lappend loads $iterm
         }
@@ -622,6 +626,10 @@ foreach region [[ord::get_db_block] getRegions] {
 check_placement -verbose
 check_supplies 1
 check_macros
+set lost [lmap port $ports {expr {[$block findBTerm $port] eq "NULL" ? $port : [continue]}}]
+if {[llength $lost]} {
+  error "the placement stage lost ports: $lost"
+}
 
 estimate_parasitics -placement
 report_design_area
