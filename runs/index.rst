@@ -434,3 +434,15 @@ period, with placement parasitics unless a record says otherwise.
      - 5447d3b
      - the band and the control strip sized with allowances meet the utilization check at placement
        (54.7% and 52.5%)
+   * - `r39 <r39_top_region_sizing_signoff.rst>`_
+     - top
+     - sign-off (scratch build)
+     - +0.4 (top, ``signoff``)
+     - 0
+     - -15.8 (FF, 3 endpoints)
+     - 7 (after the tree); 18 (routing stage)
+     - 3 spacing violations (notch corner, tile 6's edge)
+     - 67,441 (with tiles, after the tree)
+     - 8e22ab7
+     - the placement stage lost scan_out[1] (fixed in 6596949); the IR probe that matched sign-off led
+       to the grid of e037b75; slew misses are wire-limited
