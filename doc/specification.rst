@@ -634,9 +634,9 @@ near where they reach spine A.
 Tiles route on M1 to M5. The top routes on M1 to M7 in its own regions and on M6 and M7 over the tiles,
 where the global route takes no derating on M6 and M7. After the tree, the global route also takes
 half of M2 and M4 inside spine A, so that wires along the spine run on M6 and the lower layers stay
-with the cells' own wiring (run r18). Spine C takes the same from the tiles below it to the top of
-its band, because the odd group bus ran along the band on up to 113 um of M2 and read up to 614 ps of
-slew (run r39). M8 and M9 carry power only, and the M5 to M8 via stacks in the spines keep four cut
+with the cells' own wiring (run r18). The same in spine C, to keep the odd group bus off M2 along
+the band, raised the global route's overflow after the tree from 37 to 284, most of it at the notch
+corner, and is not used (run r40). M8 and M9 carry power only, and the M5 to M8 via stacks in the spines keep four cut
 rows, so M6 runs under the M8 straps. Their V6 cuts keep one column at an 80 nm
 row pitch, because the grid generator's 66 nm pitch breaks V6 spacing. The tile grid keeps 0.54 um
 beside the tiles and half a row above and below them, because the outer VSS rails of both spines lie

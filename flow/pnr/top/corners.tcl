@@ -43,33 +43,22 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
-# SPINE ROUTING LAYERS
+# SPINE A ROUTING LAYERS
 # The detailed router failed in spine A above column 1, most on M4, where the global router saw room
 # (run r16: 20,704 violations there after iteration 1, 110 overflow). The global router therefore
 # gets half of the horizontal M2 and M4 in spine A, so that wires along the spine move up to M6 and
 # the cells' own wiring keeps the lower layers. Halving M3 and M5 as well left 14,661 overflow after
 # ten rounds, since the tile pins reach the spine on those layers (run r18).
-# Spine C gets the same, from the tiles below it to the top of its band. There the odd group bus runs
-# from column 1 to column 0 along the band, and on r39's route such nets had 97 to 113 um of M2
-# (35 ohm/um) and read up to 614 ps of slew at SS.
-proc adjust_spine_layers {} {
+proc adjust_spine_a_layers {} {
   set block [ord::get_db_block]
-  foreach spine {spine_a spine_c_band} {
-    set boxes [lmap row [$block getRows] {expr {[string match ${spine}_* [$row getName]] ? [$row getBBox] : [continue]}}]
-    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    if {$spine eq "spine_c_band"} {
-      set tile_tops [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $y1 ? [[$inst getBBox] yMax] : [continue]}
-      }]
-      set y1 [tcl::mathfunc::max {*}$tile_tops]
-    }
-    set region [lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}]
-    foreach layer {M2 M4} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
-    }
+  set boxes [lmap row [$block getRows] {expr {[string match spine_a_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set region [lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}]
+  foreach layer {M2 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
   }
 }
 
@@ -81,7 +70,7 @@ proc top_routing_layers {} {
   foreach {layer value} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0} {
     set_global_routing_layer_adjustment $layer $value
   }
-  adjust_spine_layers
+  adjust_spine_a_layers
 }
 
 # BLOCK INPUT NETS
