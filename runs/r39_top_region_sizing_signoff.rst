@@ -66,8 +66,11 @@ The grid of commit e037b75 follows from the probe: 24 um pads, 2.0 um M8 and M9 
 pitch over the tiles and spines (the channels keep 1.4 um at 4.8 um, since each must hold a VDD and a
 VDD_CMP strap), six spine A straps, four-row M5 to M8 stacks and channel obstructions no taller than
 the tiles. On this build's placement the probe reads 1.65%, 1.82% and 1.70%, and on r36's 1.62%,
-1.81% and 1.70%. The same commit halves M2 and M4 in spine C for the global route, as in spine A.
-These changes were built in r40.
+1.81% and 1.70%. The probe was a scratch script and is not kept, since it repeats sign-off's own IR
+step on a changed grid. The same commit halved M2 and M4 in spine C for the global route, as in
+spine A, to keep the odd group bus off M2. On r40's tree that took the global route's overflow from
+37 to 284, most of it where the block inputs turn at the notch corner (327 with the adjustment held
+west of the notch), so commit e640795 takes it back. The grid was built in r40.
 
 Not run on this build: the own checks (utilization, flat timing and the rest).
 

@@ -79,9 +79,9 @@ proc in_notch {x1 y1 x2 y2} {
 # east end of spine A. Over top logic every third column carries VSS and
 # the others VDD, because VSS also draws on the tiles' sites. Pads are
 # 24 um wide, about half the pitch. At 16 um each fed seven straps, and
-# the static drop read 2.34%, 3.25% and 2.05% on VDD, VSS and VDD_CMP
-# (run r36), where 24 um pads with the grid below read 1.62%, 1.81% and
-# 1.70% on r36's placement.
+# the static drop read 2.39%, 3.33% and 2.05% on VDD, VSS and VDD_CMP
+# (run r39), where 24 um pads with the grid below read 1.65%, 1.82% and
+# 1.70% on r39's placement (the grid probe of r39's record).
 set bump_pitch 50.0
 set pad 24.0
 set spine_a [lsearch -inline -index 0 $across top]

@@ -24,8 +24,12 @@ every result OR's net off the slew list, a guard in the ECO took the select regi
 40.4 ps on `scan_in[9]` and added slew misses; the flow has since kept the first two and moves only
 the port buffers whose loads lie nearer the band. The floorplan now sizes the spine C band and the
 control strip with allowances for what placement adds, which the own utilization check passes at
-placement (trial r38, through the global route only). These misses and the own checks' stand in
-`signoff/pending`.
+placement (trial r38, and the routed run r39). r39 signed off with the same two checks open (68 slew
+misses, VSS 3.33%), hold missed by 15.8 ps into tile 5, three spacing violations left by the router,
+and a scan output lost by the placement stage, which the flow no longer does. A probe of r39's grid
+found where its drop arises, and the grid was changed after it (24 um pads, 2.0 um M8 and M9 straps,
+four-row via stacks, M5 stripes that reach the spines' outer rails); run r40 builds it. These misses
+and the own checks' stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,10 +41,10 @@ placement (trial r38, through the global route only). These misses and the own c
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 49.4%, spine C band 64.4%, control strip 80.9% (placed, r36); with the regions sized again 50.2%, 54.7% and 52.5% (placed, trial r38) | own utilization check, r36, r38 |
+| Top-logic utilization | 56% | spine A 49.4%, spine C band 64.4%, control strip 80.9% (placed, r36); with the regions sized again 50.2%, 54.7% and 52.5% (placed, r38, r39 and r40) | own utilization check, r36, r38, r39, r40 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
 | SLVT share | at most 25% of cells | 0.2% of the tile, 5.4% of the routed top's own cells, 0.7% of both levels | own SLVT count, r36 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.34%, VSS 3.25%, VDD_CMP 2.05% | r10, r36 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.34%, VSS 3.25%, VDD_CMP 2.05% (r36), 2.39%, 3.33%, 2.05% (r39) | r10, r36, r39 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r29, r31, r34, r36 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r29, r31, r34, r36 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 22 checks pass, slew and IR drop open; routing, lvs, slack and clocks pass but fail on pending rows that matched nothing | r10, r19, r36 |
@@ -76,21 +80,24 @@ Since the release run r29, the top has changed in these ways (runs r31 to r37):
 - after r36 and r37: result ORs that drive more than 100 um are OR2x6, north edge input port
   buffers sit in the band only when their loads lie nearer it, and the band and control strip are
   sized with allowances (nine rows and a 6.48 um strip). Those after r37 have been taken through the
-  global route only (r38); the run r39 on them (overflow 7 after the tree at eight threads) was stopped in its
-  detailed route.
+  global route only (r38) and then routed and signed off (r39);
+- after r39: the placement stage keeps port buffers out of the select trees that it rebuilds and
+  stops if a port is lost, and the top grid takes 24 um pads, 2.0 um M8 and M9 straps over the tiles
+  and spines, six spine A straps, four-row M5 to M8 stacks and channel M5 obstructions no taller than
+  the tiles (run r40).
 
-What stays open at the top: the static drop, worst among the block input repeaters at the notch
-corner of the spine C band (VSS) and at a group bus driver in spine A (VDD), where the M8 straps
-between same-net bumps cost about 9 mV on top of the grid below M9, so meeting 1.9% needs more than
-this grid can give; slew on group bus nets whose far ends lie 100 um or more from their driver, over
-a tile or along spine A, where no row allows a repeater and the router lengthens them past their
-guides (33 of r36's 66 misses); and setup, which moves by tens of ps from one run to the next with
-small changes upstream (r34 -5.2 ps, r36 +0.014 ps, r37 -40.4 ps). r37 left 6 M2 spacing violations
-along tile 4's west edge where r36 routed clean. Flat timing takes the ports' reference from the mean
+What stays open at the top: the static drop, which r39 read worst on the spine C band's top rail
+beside the notch corner (VSS), where the grid had left out the rail's via stacks for 16 um, and
+midway between two VDD sites in spine A (VDD), where M8 took 8 to 9 mV; the grid of r40 answers both
+but has no signed-off run yet; slew on group bus nets whose routed wires, not their drivers, set the
+slew (sized up to BUFx24f on r39's extracted top, 46 of 68 still missed), over a tile, along spine A
+or on M2 along the spine C band; and setup and hold, which move by tens of ps from one run to the
+next with small changes upstream (setup r34 -5.2 ps, r36 +0.014 ps, r37 -40.4 ps; hold r39 -15.8 ps
+into tile 5). r37 left 6 M2 spacing violations along tile 4's west edge and r39 three at the notch
+corner and tile 6's edge, where r36 routed clean. Flat timing takes the ports' reference from the mean
 over the tiles' registers too, so port paths miss there while the top's sign-off meets them (r36:
 -53.8 ps of setup at SS), and at SS the top parts into six tiles take 615 to 781 ps against the
-540 ps budget, though every boundary path meets on slack. The placed band held 64.4% and the control
-strip 80.9% in r36, against the own utilization check's 61%. The clamp check, the UPF check,
+540 ps budget, though every boundary path meets on slack. The clamp check, the UPF check,
 power-off, reset and scan shift simulations, the SLVT share, the clock level script and the IR maps
 pass on r36's final files.
 
