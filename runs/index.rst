@@ -446,3 +446,16 @@ period, with placement parasitics unless a record says otherwise.
      - 8e22ab7
      - the placement stage lost scan_out[1] (fixed in 6596949); the IR probe that matched sign-off led
        to the grid of e037b75; slew misses are wire-limited
+   * - `r40 <r40_top_grid_signoff.rst>`_
+     - top
+     - sign-off (scratch build)
+     - -24.9 (top, ``signoff``)
+     - -42.8
+     - not kept in the notes
+     - 37 (after the tree); 48 (routing stage)
+     - 16 (notch corner) and 2 M2 spacing at tile 4's edge
+     - 3,667 (top cells, ``signoff``)
+     - e640795
+     - the grid's drop meets 1.9% on every net (1.65%, 1.80%, 1.70%); the notch corner's stripe pair
+       left shorts there (left out of spine C since); the clamp enable's upper tree nets are the worst
+       slews
