@@ -586,7 +586,15 @@ odd group bus. That bus climbs from its driver to the band at the bit's tile pin
 column, over tile 4 or tile 6, runs west along spine C, and comes down to column 0 across tile 3.
 In each column, the bit's loads in spine A (tiles 1 and 3 and the output stage) hang on a BUFx4f of
 their own in spine A below the band repeater. Driven from the band, their far ends saw over 400 ps of
-slew, and one output stage gate took 230 ps on the worst path (run r22).
+slew, and one output stage gate took 230 ps on the worst path (run r22). In the driver's own column
+that BUFx4f hangs on the driver's net in spine A instead, since the band repeater's net there ran
+from the band to column 0 and back down to spine A, 260 um with about 100 um of M2, and its spine A
+BUFx4f's input read the worst slew of run r39 (614 ps). The clamp enable, ``scan_en`` and the
+input stage's select registers reach their loads through trees built by location: groups of 24
+loads along 20 um strips of the die behind a BUFx4f each, and those buffers in groups of 12 behind a
+BUFx12f. The clamp enable's upper levels are split instead by halving each set across its longer
+side down to 6 buffers, since its second-level nets spanned half the die and their far ends read the
+worst slews of run r40 (677 ps); the select trees keep their groups, which are a level shallower.
 Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. A 0.1 um
 strip along the notch's west edge keeps M2, M3 and M5 off it, because the detailed router put via
 enclosures on M2 within 13 nm of the notch obstruction at those pins' ends and could not mend them
@@ -651,7 +659,10 @@ band a 0.696 um VDD and VSS pair on its rows. M5 stripes of each rail stand ever
 spines and the control strip, and the channels keep their M5 for signals. The obstructions that keep
 the grid's M5 out of the channels reach no further than the tiles, because with a halo they cut the
 stripes short of the spines' outer rails, and the top rail of the spine C band then had no stack for
-16 um beside the notch corner (run r36, VSS 3.25%). The tile grid's M6 stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
+16 um beside the notch corner (run r36, VSS 3.25%). The stripe pair nearest the notch's west edge,
+0.08 to 0.40 um from it, is left out of spine C, because every input wire of that edge comes down
+the column 1/2 channel past the notch corner, where that pair's stacks on the band's rails and under
+its top M8 strap left 16 shorts and spacing violations (run r40). The tile grid's M6 stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
 and VSS on the other, except under the notch, where the two swap so that VSS sites lie above and
 below the east end of spine A. Over top logic every third column carries VSS and the others VDD,
 which gives 7 VDD, 11 VSS and 8 VDD_CMP sites. Pads are 24 um wide, about half the pitch, and every

@@ -76,13 +76,33 @@ proc join_fences {} {
 # repair_design buffers a net along its Steiner tree. The clamp enable and
 # scan_en reach thousands of cells along the spines, so that gives a chain of
 # some 90 buffers and 3 ns. Both get a tree by location instead: the loads in
-# groups of 24 behind a buffer each, those buffers in groups of 12, and so on
-# up to the driver.
-proc build_fanout_tree {net} {
+# groups of 24 behind a buffer each, taken along 20 um strips of the die,
+# those buffers in groups of 12, and so on up to the driver. Groups taken
+# along the strips gave the clamp enable upper buffers whose nets spanned
+# half the die, and the inputs of its second-level buffers were the worst
+# slews of the top, 677 ps against 320 ps at SS (run r40). A compact tree,
+# the clamp enable's, instead takes its upper groups by halving the set
+# across its longer side until each part holds 6 buffers at most. The other
+# trees keep their groups, since they carry the select paths that set the
+# top's setup slack, and a compact tree is one level deeper there.
+proc split_by_location {entries limit} {
+  if {[llength $entries] <= $limit} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+proc build_fanout_tree {net {compact 0}} {
   set block [ord::get_db_block]
   set level 0
   while {1} {
-    set limit [expr {$level ? 12 : 24}]
+    set limit [expr {$level ? ($compact ? 6 : 12) : 24}]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] <= $limit} {
       break
@@ -95,10 +115,17 @@ proc build_fanout_tree {net} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       lappend placed [list [expr {$y / [ord::microns_to_dbu 20]}] $x $y $iterm]
     }
-    set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+    if {$level && $compact} {
+      set groups [split_by_location $placed $limit]
+    } else {
+      set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+      set groups {}
+      for {set first 0} {$first < [llength $placed]} {incr first $limit} {
+        lappend groups [lrange $placed $first [expr {$first + $limit - 1}]]
+      }
+    }
     set index 0
-    for {set first 0} {$first < [llength $placed]} {incr first $limit} {
-      set group [lrange $placed $first [expr {$first + $limit - 1}]]
+    foreach group $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       set name [$net getName]_tree${level}_$index
@@ -119,7 +146,7 @@ proc build_fanout_tree {net} {
   }
   puts "FANOUT TREE: [$net getName] in $level levels"
 }
-build_fanout_tree [$block findNet clamp_pass]
+build_fanout_tree [$block findNet clamp_pass] 1
 
 # Synthesis gives the group bus and output selects and the bypass flag
 # a tree of 57 to 114 BUFx3 in three or four levels, which took 230 ps from
@@ -195,7 +222,12 @@ set repeaters [list [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [middle_row_y 
 # The odd bus's loads in spine A (tiles 1 and 3 and the output stage) hang
 # on a repeater of their own in spine A below the band repeater. Driven
 # from the band, 90 um above, their far ends saw over 400 ps of slew, and
-# an output stage gate took 230 ps on the worst path (run r22).
+# an output stage gate took 230 ps on the worst path (run r22). In the
+# driver's own column that repeater hangs on the driver's net in spine A,
+# not on the band repeater's: there the band repeater's net ran from the
+# band to column 0 and back down to spine A, 260 um with about 100 um of
+# M2, and its spine A repeater's input was the worst slew of run r39
+# (614 ps at group_bus_973_column1_spine_a).
 set down_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set spine_a_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {
   expr {[string match spine_a_* [$row getName]] ? [[$row getBBox] yMax] : [continue]}
@@ -263,7 +295,7 @@ foreach net [$block getNets] {
     if {[llength $spine_a_loads]} {
       set down [odb::dbInst_create $block $down_repeater ${name}_spine_a]
       set down_branch [odb::dbNet_create $block ${name}_spine_a_y]
-      [$down findITerm A] connect $branch
+      [$down findITerm A] connect [expr {$column == $driver_column ? $feed : $branch}]
       [$down findITerm Y] connect $down_branch
       set xs {}
       foreach iterm $spine_a_loads {

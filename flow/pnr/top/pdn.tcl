@@ -382,6 +382,17 @@ foreach zone $up {
     }
   }
 }
+# The notch west edge's input wires all come down the column 1/2 channel
+# past the notch corner, and the grid's stripe pair nearest the notch stood
+# 0.08 to 0.40 um west of its edge, with M2 to M5 stacks on the band's rails
+# and M5 to M8 stacks under the band's top M8 strap: run r40 left 16 shorts
+# and spacing violations on M2 to M6 there, between those stacks and in_data
+# wires, at x 225.5 to 225.9 um and y 188.7 to 190.0 um, after 40 detailed
+# route iterations. That pair is left out of spine C, so the band's rails
+# there take their current from the pairs 2.7 um to the west and under the
+# notch.
+lappend channel_blocks [odb::dbObstruction_create $block [$tech findLayer M5] \
+  [dbu [expr {$notch_x - 0.6}]] [dbu [expr {[lindex $rows end-1] + $tile_height}]] [dbu $notch_x] [dbu $notch_y]]
 pdngen
 foreach obstruction $channel_blocks {
   odb::dbObstruction_destroy $obstruction
