@@ -252,9 +252,26 @@ proc tile_clock::build {} {
     set trunk [add_buffer tile_clock_trunk_$index [lindex $sizes 0] $root_net $root_x $root_y]
     # Halfway along the way that runs first along the root's row region, then across. Placed at half
     # the x distance alone, tile 5's middle buffer drove 149 um of wire and took the target (run r33).
+    # A group that lies more than 40 um away both across and along, tile 5's, takes the way that
+    # crosses first, beside tile 7's branch, and then runs along the spine C band: by the other way
+    # its middle buffer sat in spine A and drove 101 um across tile 3, which the global route made
+    # about 170 um, so that tile 5's registers were clocked 700 ps after the pin against 534 to 549
+    # ps for the other tiles (run r41's first global route). That way across first gave 556 ps
+    # against 535 to 567 ps on the same placement.
     set dx [expr {abs($gx - $root_x)}]
     set dy [expr {abs($gy - $root_y)}]
-    if {$dx >= $dy} {
+    if {$dy > 40.0 && $dx > 40.0} {
+      set half [expr {($dx + $dy) / 2}]
+      set sx [expr {$gx >= $root_x ? 1 : -1}]
+      set sy [expr {$gy >= $root_y ? 1 : -1}]
+      if {$half <= $dy} {
+        set mx $root_x
+        set my [expr {$root_y + $sy * $half}]
+      } else {
+        set mx [expr {$root_x + $sx * ($half - $dy)}]
+        set my $gy
+      }
+    } elseif {$dx >= $dy} {
       set half [expr {($dx + $dy) / 2}]
       set sx [expr {$gx >= $root_x ? 1 : -1}]
       set sy [expr {$gy >= $root_y ? 1 : -1}]
