@@ -95,13 +95,22 @@ $tile_master setType PAD
 global_route -start_incremental
 repair_design -verbose
 # Setup is repaired by sizing and buffering only. The threshold voltage moves stopped with EST-0104 on
-# extracted parasitics, and the next stage swaps threshold voltages on its own.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_vt_swap \
-  -skip_crit_vt_swap -verbose
-hold_block_inputs 1
-repair_hold 5
-hold_block_inputs 0
+# extracted parasitics, and the next stage swaps threshold voltages on its own. ROUTE_ECO_REPAIR=slew
+# leaves setup and hold to that stage and repairs slew, capacitance and fanout alone, which keeps the
+# set of nets to route again small.
+set eco_repair [expr {[info exists ::env(ROUTE_ECO_REPAIR)] ? $::env(ROUTE_ECO_REPAIR) : "all"}]
+if {$eco_repair ni {all slew}} {
+  error "ROUTE ECO: ROUTE_ECO_REPAIR is $eco_repair, not all or slew"
+}
+if {$eco_repair eq "all"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_vt_swap \
+    -skip_crit_vt_swap -verbose
+  hold_block_inputs 1
+  repair_hold 5
+  hold_block_inputs 0
+}
 report_corners
+report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only the new and resized cells move.
