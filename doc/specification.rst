@@ -749,7 +749,11 @@ read 32 ps (run r29). The tree stage therefore builds the branch again below its
 within 40 um of each other form a group: tiles 1 and 3, 0 and 4, and 2 and 6 across spine A, and
 tiles 5 and 7 each on its own at the spine C band. Each group gets a trunk buffer beside the root, a
 middle buffer halfway along its path, in the nearest row, and a driver beside each pin; the trunk
-and middle buffers are BUFx16f. The groups are balanced on the estimate by delay buffers beside the
+and middle buffers are BUFx16f. The path runs first along the root's row region and then across,
+except for a group more than 40 um away both ways, tile 5's, whose path crosses first, beside tile
+7's branch, and then runs along the spine C band: by the other path its middle buffer sat in spine A
+and drove 101 um across tile 3, which the global route made about 170 um, and tile 5's registers
+were clocked 700 ps after the pin against 534 to 549 ps for the others (run r41's first tree). The groups are balanced on the estimate by delay buffers beside the
 root, ahead of the trunk buffer, whose count and size bring each group's pins nearest the latest
 group's, and buffers ahead of the register tree's root then bring the mean clock arrival at the top's
 registers 30 ps before that at the tiles' registers on the estimate, since the top's register tree

@@ -459,3 +459,15 @@ period, with placement parasitics unless a record says otherwise.
      - the grid's drop meets 1.9% on every net (1.65%, 1.80%, 1.70%); the notch corner's stripe pair
        left shorts there (left out of spine C since); the clamp enable's upper tree nets are the worst
        slews
+   * - `r41 <r41_top_corner_clamp_tree_tile5_clock.rst>`_
+     - both
+     - sign-off (both levels from an empty build folder)
+     - +0.17 (top, ``signoff``); -24.9 flat
+     - 0 (top)
+     - +6.9 (FF)
+     - 42 (after the tree); 45 (routing stage)
+     - 3 M2 spacing at tiles 4 and 6
+     - 3,665 (top cells, ``signoff``)
+     - 059d61d
+     - the tile passes again; the top meets timing and routes the notch corner clean; 75 slew misses,
+       VDD 1.98% where the block input repeaters crowd the notch corner; a slew-only metal ECO left 81

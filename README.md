@@ -7,29 +7,22 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r36](runs/img/r36_top_routed.png)
+![Routed top level, run r41](runs/img/r41_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
-(run r10), and `make signoff` rebuilt it from a clean checkout and passed it again (runs r12, r14,
-r28, r29 and r36). The top is not yet. Its floorplan is accepted (run r16).
+(run r10), and it was rebuilt from an empty build folder and passed again (runs r12, r14, r28, r29,
+r36 and r41). The top is not yet. Its floorplan is accepted (run r16).
 
-The last release run (r36, `make signoff` from a clean clone of b097eb4) reads SIGNOFF FAIL at the
-top with two checks open: 66 pins over the slew limit at SS (worst 511 ps) and a static drop of
-2.34% on VDD, 3.25% on VSS and 2.05% on VDD_CMP against 1.9%. Setup met by 0.014 ps, hold by
-14.9 ps, the detailed route ended clean after 13 iterations with the notch west edge strip, and
-lvs and the clocks check pass; those four checks fail only because their pending rows, written for
-r34, matched nothing. The scratch run r37 then tried three changes: result ORs at drive 6 took
-every result OR's net off the slew list, a guard in the ECO took the select registers' port skew to
-37.0 ps, and moving every north edge input's port buffer into the spine C band made setup miss by
-40.4 ps on `scan_in[9]` and added slew misses; the flow has since kept the first two and moves only
-the port buffers whose loads lie nearer the band. The floorplan now sizes the spine C band and the
-control strip with allowances for what placement adds, which the own utilization check passes at
-placement (trial r38, and the routed run r39). r39 signed off with the same two checks open (68 slew
-misses, VSS 3.33%), hold missed by 15.8 ps into tile 5, three spacing violations left by the router,
-and a scan output lost by the placement stage, which the flow no longer does. A probe of r39's grid
-found where its drop arises, and the grid was changed after it (24 um pads, 2.0 um M8 and M9 straps,
-four-row via stacks, M5 stripes that reach the spines' outer rails); run r40 builds it. These misses
-and the own checks' stand in `signoff/pending`.
+The last top run, r41, rebuilt both levels from an empty build folder and reads SIGNOFF FAIL at the
+top with 25 checks passed and three open: 75 pins over the slew limit at SS (worst 597.5 ps), a
+static drop of 1.98% on VDD against 1.9% in one corner of the spine C band, and three M2 spacing
+violations at the west edges of tiles 4 and 6. Setup meets by 0.17 ps and hold by 6.9 ps in every
+mode, lvs, drc and the clocks check pass, VSS reads 1.81% and VDD_CMP 1.70%, and the notch corner,
+where r39 and r40 left their routing violations, routes clean. The slack check fails only because
+its pending row, written for r39, matched nothing. Every own check passes on r41's final files but
+flat timing, which misses setup by 24.9 ps at SS. The drop over the limit lies where 280 of the 294
+block input repeaters crowd the band below the notch corner, beside the grid's stripe pair that r41
+leaves out there. These misses stand in `signoff/pending`, and the runs before r41 in `runs/`.
 
 ## Targets and results
 
@@ -37,17 +30,17 @@ and the own checks' stand in `signoff/pending`.
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires +0.014 ps setup (SS), +14.9 ps hold (FF) after extraction and the ECO (r37: -40.4 ps); flat across both levels every boundary path meets on slack at SS (+2.7 ps), -21.2 ps setup into tiles 1 and 3 with the tile at FF, -2.4 ps hold into tile 4 with the tile at SS and the top at FF, -53.8 ps setup on a port path whose flat reference register lies inside a tile | r10, r36, r37 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires +0.17 ps setup (SS), +6.9 ps hold (FF) after extraction and the ECO; flat across both levels -24.9 ps setup at SS, boundary paths into tiles 1 and 3 -23.1 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 49.4%, spine C band 64.4%, control strip 80.9% (placed, r36); with the regions sized again 50.2%, 54.7% and 52.5% (placed, r38, r39 and r40) | own utilization check, r36, r38, r39, r40 |
+| Top-logic utilization | 56% | spine A 50.3%, spine C band 54.8%, control strip 52.5% (placed) | own utilization check, r41 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 5.4% of the routed top's own cells, 0.7% of both levels | own SLVT count, r36 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 2.34%, VSS 3.25%, VDD_CMP 2.05% (r36), 2.39%, 3.33%, 2.05% (r39) | r10, r36, r39 |
-| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r29, r31, r34, r36 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r29, r31, r34, r36 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean checkout and again with the guarded RTL; top: SIGNOFF FAIL, 22 checks pass, slew and IR drop open; routing, lvs, slack and clocks pass but fail on pending rows that matched nothing | r10, r19, r36 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 0.7% of both levels | own SLVT count, r41 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.98%, VSS 1.81%, VDD_CMP 1.70% (r41; r40 1.65%, 1.80%, 1.70%) | r10, r40, r41 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r36, r41 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r36, r41 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from an empty build folder; top: SIGNOFF FAIL, 25 checks pass, slew, IR drop and routing open; slack passes but fails on a pending row that matched nothing | r10, r41 |
 
 ## Status
 
@@ -60,9 +53,11 @@ sign-off run.
 Open: a clean top. The last release run (r36) is `make signoff THREADS=8 ALLOW_CONGESTION=1` from a
 clean clone of b097eb4 with an empty build folder: it rebuilt both levels to GDS, signed off the tile
 again, read SIGNOFF FAIL at the top (ir and electrical open) and ran every own check. Its top's
-detailed route was held stopped for 73.5 minutes while r37 routed.
+detailed route was held stopped for 73.5 minutes while r37 routed. r41 rebuilt both levels from an
+empty build folder in the checkout itself, not a clean clone, with stages run one by one and its
+tree, global route and repair taken from a scratch folder, so it is not a release run.
 
-Since the release run r29, the top has changed in these ways (runs r31 to r37):
+Since the release run r29, the top has changed in these ways (runs r31 to r41):
 
 - the tile's views stage reads the extracted wires back into timing and writes the mean clock
   arrival at the tile's registers (255 ps after the pin at SS), and the top's tree balances against
@@ -84,22 +79,23 @@ Since the release run r29, the top has changed in these ways (runs r31 to r37):
 - after r39: the placement stage keeps port buffers out of the select trees that it rebuilds and
   stops if a port is lost, and the top grid takes 24 um pads, 2.0 um M8 and M9 straps over the tiles
   and spines, six spine A straps, four-row M5 to M8 stacks and channel M5 obstructions no taller than
-  the tiles (run r40).
+  the tiles (run r40);
+- after r40: the grid leaves the stripe pair nearest the notch's west edge out of spine C, the clamp
+  enable's upper tree levels are split by location, the odd group bus's spine A repeater in the
+  driver's column hangs on the driver's net, and tile 5's clock branch crosses first and runs along
+  the spine C band (run r41).
 
-What stays open at the top: the static drop, which r39 read worst on the spine C band's top rail
-beside the notch corner (VSS), where the grid had left out the rail's via stacks for 16 um, and
-midway between two VDD sites in spine A (VDD), where M8 took 8 to 9 mV; the grid of r40 answers both
-but has no signed-off run yet; slew on group bus nets whose routed wires, not their drivers, set the
-slew (sized up to BUFx24f on r39's extracted top, 46 of 68 still missed), over a tile, along spine A
-or on M2 along the spine C band; and setup and hold, which move by tens of ps from one run to the
-next with small changes upstream (setup r34 -5.2 ps, r36 +0.014 ps, r37 -40.4 ps; hold r39 -15.8 ps
-into tile 5). r37 left 6 M2 spacing violations along tile 4's west edge and r39 three at the notch
-corner and tile 6's edge, where r36 routed clean. Flat timing takes the ports' reference from the mean
-over the tiles' registers too, so port paths miss there while the top's sign-off meets them (r36:
--53.8 ps of setup at SS), and at SS the top parts into six tiles take 615 to 781 ps against the
-540 ps budget, though every boundary path meets on slack. The clamp check, the UPF check,
-power-off, reset and scan shift simulations, the SLVT share, the clock level script and the IR maps
-pass on r36's final files.
+What stays open at the top, after r41: slew on group bus repeater nets, driver buffer nets and
+group bus driver nets whose routed wires, not their drivers, set the slew (sized up to BUFx24f on
+r39's extracted top, 46 of 68 still missed; a metal ECO that repaired slew alone on r41's routed
+database left 81 pins over, where r41 has 75); the drop at the notch corner of the spine C band,
+where the block input repeaters crowd; three M2 spacing violations where wires run down the channels
+beside tiles 4 and 6; and flat timing, which misses setup into tiles 1 and 3 by 23.1 ps at SS and
+finds the tiles' registers clocked 518 to 598 ps after the port, where the top's tree stage balanced
+them within 535 to 567 ps on its estimate. Setup and hold have moved by tens of ps from one run to the
+next (setup r36 +0.014 ps, r37 -40.4 ps, r40 -24.9 ps, r41 +0.17 ps). The clamp check, the UPF
+check, power-off, reset and scan shift simulations, the SLVT share and the utilization check pass on
+r41's final files.
 
 ## Tools
 
@@ -122,7 +118,8 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make correlate-rc-top RC_RUN=<run>   # fit the top's layer resistance and capacitance
                        # (flow/pnr/top/layer_rc.tcl) to a routed top's extracted wires
     make route-eco-top # metal ECO on the routed top: slew and setup repair on the extracted
-                       # parasitics, and the marked and changed nets routed again (not yet in use)
+                       # parasitics, and the marked and changed nets routed again (not yet in use;
+                       # TOP_METAL_ECO_REPAIR=slew repairs slew alone, run r41)
     make eco-top       # threshold voltage swaps on the routed top for slew and setup
                        # (on the metal ECO's database with TOP_METAL_ECO=1)
     make final-top     # the top through its ECO and GDS
