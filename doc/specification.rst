@@ -662,7 +662,9 @@ stripes short of the spines' outer rails, and the top rail of the spine C band t
 16 um beside the notch corner (run r36, VSS 3.25%). The stripe pair nearest the notch's west edge,
 0.08 to 0.40 um from it, is left out of spine C, because every input wire of that edge comes down
 the column 1/2 channel past the notch corner, where that pair's stacks on the band's rails and under
-its top M8 strap left 16 shorts and spacing violations (run r40). The tile grid's M6 stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
+its top M8 strap left 16 shorts and spacing violations (run r40). Without that pair, the corner
+routed clean, but VDD there read 1.98% against the 1.9% limit, where 280 of the 294 block input
+repeaters stand in the band below the notch's west edge (run r41). The tile grid's M6 stands every 5.4 um. A bump site over a tile carries VDD_CMP on the site nearest the tile's centre
 and VSS on the other, except under the notch, where the two swap so that VSS sites lie above and
 below the east end of spine A. Over top logic every third column carries VSS and the others VDD,
 which gives 7 VDD, 11 VSS and 8 VDD_CMP sites. Pads are 24 um wide, about half the pitch, and every
