@@ -609,7 +609,17 @@ r30).
 
 The block input nets run up to about 270 um from the notch edges to their port buffers beside
 ``IN_REG``. A net longer than 150 um gets one BUFx4f where it crosses the spine C band, because the
-port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). The placer left
+port's driving cell alone gave up to 670 ps of slew at the port buffer (run r22). Placed below its
+pin, every repeater of the notch's west edge had the same x, and 280 of them stood in the band
+between x 218.5 and 233.7 um, at the notch corner, whose VDD then dropped 1.98% (run r41). A
+repeater whose loads lie more than 55 um east of its pin now stands halfway between the pin and its
+loads in x, which lengthens no path, since the band lies between the pins and spine A; any other
+stands below its pin, and one of the notch's west edge 6 um west of it, in the column 1/2 channel.
+In a first placement of run r43 all of them stood halfway, over x 235 to 274 um, but every net then
+turned east along spine C under the notch, and the global route after the tree overflowed there (116
+in all, 62 of it in x 228 to 239 um and y 177 to 190 um, against 42 in run r41). Split so, 133 stand
+in the channel between x 215 and 225 um and 147 between x 250 and 274 um, and that global route
+overflowed by 37, none of it at the notch corner, with 9,000 um less wire than r41's. The placer left
 the port buffers of the north edge's inputs near their pins, and the legalizer then carried them
 down to spine A, 180 um from the pin with no repeater, where six ring inputs read up to 407 ps of
 slew and four scan inputs of tiles 5 and 7 ran down and back up again (run r34). A port buffer whose

@@ -482,9 +482,40 @@ global_connect
 set band_box [lindex [[$block findRegion spine_c_band] getBoundaries] 0]
 set band_group [$block findGroup spine_c_band]
 set input_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-# A repeater in the spine C band's middle row below a pin at x, between a net and the given loads.
-proc band_repeater {net loads pin_x name} {
-  set x [expr {min(max($pin_x, [$::band_box xMin]), [$::band_box xMax] - [$::input_repeater getWidth])}]
+# Where a pin's net meets the spine C band's middle row. Placed below its pin, every repeater of the
+# notch's west edge had the same x, and 280 of the 294 stood in the band between x 218.5 and 233.7
+# um, where VDD dropped 1.98% against the 1.9% limit at the notch corner (run r41), while their
+# loads in spine A lie between x 240 and 320 um. Placed halfway in x between pin and loads, which
+# lengthens no Manhattan path, since the band lies between the pins and spine A, they spread over x
+# 235 to 274 um, but all 280 nets then turned east along spine C under the notch, whose gcells
+# from x 228 to 239 um and y 177 to 190 um overflowed, 62 of the global route's 116 after the tree
+# (42 in run r41). So only a net whose loads' centre lies more than BAND_EAST_MIN um east of its pin
+# (about the farther half of the west edge's nets) takes the halfway point, no nearer than BAND_EAST_GAP
+# um east of the pin. Any other stays below its pin, and one from the notch's west edge (a pin below
+# the die's top edge) BAND_WEST_SHIFT um west of it, in the column 1/2 channel, clear of the notch
+# corner.
+set band_east_min [ord::microns_to_dbu 55]
+set band_east_gap [ord::microns_to_dbu 6]
+set band_west_shift [ord::microns_to_dbu 6]
+proc band_x {pin_box loads} {
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set xs {}
+  foreach load $loads {
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  if {$load_x - $pin_x > $::band_east_min} {
+    return [expr {max(($pin_x + $load_x) / 2, $pin_x + $::band_east_gap)}]
+  }
+  if {[$pin_box yMax] < [[$::block getDieArea] yMax]} {
+    return [expr {$pin_x - $::band_west_shift}]
+  }
+  return $pin_x
+}
+# A repeater in the spine C band's middle row at x, between a net and the given loads.
+proc band_repeater {net loads target_x name} {
+  set x [expr {min(max($target_x, [$::band_box xMin]), [$::band_box xMax] - [$::input_repeater getWidth])}]
   set buffer [odb::dbInst_create $::block $::input_repeater $name]
   set branch [odb::dbNet_create $::block ${name}_y]
   foreach load $loads {
@@ -574,7 +605,7 @@ foreach bterm [$block getBTerms] {
   set loads [$net getITerms]
   if {[llength $loads] >= 2} {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    band_repeater $net $loads [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$bterm getName]_port_repeater
+    band_repeater $net $loads [band_x $pin_box $loads] [$bterm getName]_port_repeater
     incr unbuffered
     continue
   }
@@ -589,7 +620,7 @@ foreach bterm [$block getBTerms] {
   if {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) <= [ord::microns_to_dbu 150]} {
     continue
   }
-  band_repeater $net $loads $pin_x [$port_buffer getName]_repeater
+  band_repeater $net $loads [band_x $pin_box $loads] [$port_buffer getName]_repeater
   incr input_repeated
 }
 puts "INPUT REPEATERS: $input_repeated, and $unbuffered for inputs without a port buffer"
