@@ -535,7 +535,8 @@ module dcc_top_tb;
     if (status[0] && !status[2] && (mode_request || !pwr_cmp_good)) begin
       bypass_locked = 1'b1;
     end
-    if (status[2] && quiet >= STATUS_COMPRESS_BOUND) begin
+    // PG_WAIT holds with compression requested for as long as power good stays low.
+    if (status[2] && quiet >= STATUS_COMPRESS_BOUND && (mode_request || pwr_cmp_good)) begin
       fail($sformatf("STATUS shows a sequence in progress %0.1f ns after the last change", quiet));
     end
     if (!status[0] && (mode_request || !pwr_cmp_good) && quiet >= STATUS_BYPASS_BOUND) begin
