@@ -471,3 +471,16 @@ period, with placement parasitics unless a record says otherwise.
      - 059d61d
      - the tile passes again; the top meets timing and routes the notch corner clean; 75 slew misses,
        VDD 1.98% where the block input repeaters crowd the notch corner; a slew-only metal ECO left 81
+   * - `r43 <r43_top_input_repeaters_split.rst>`_
+     - top
+     - sign-off (r41's tile and global placement)
+     - -125.5 (top, ``signoff``); -125.5 flat
+     - -544.4 (top)
+     - +9.7 (FF)
+     - 37 (after the tree); 53 (routing stage)
+     - 1 M2 spacing at tile 6
+     - 3,647 (top cells, ``signoff``)
+     - c043890
+     - the block input repeaters split off the notch corner: the drop meets the limit on every net
+       (1.66%, 1.80%, 1.70%); an odd group bus net laid 56 um along the band on M2 misses setup, and
+       the ready register's clock feed, routed over tile 6, breaks the port skew limit
