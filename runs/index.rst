@@ -471,6 +471,19 @@ period, with placement parasitics unless a record says otherwise.
      - 059d61d
      - the tile passes again; the top meets timing and routes the notch corner clean; 75 slew misses,
        VDD 1.98% where the block input repeaters crowd the notch corner; a slew-only metal ECO left 81
+   * - `r42 <r42_make_signoff_release.rst>`_
+     - both
+     - release (``make signoff`` from a clean clone of 577c833)
+     - -2.35 (top output, ``signoff``); -44.0 flat
+     - -2.4 (top)
+     - -11.0 (FF, 66 endpoints)
+     - 15 (after the tree); 43 (routing stage)
+     - 2 M2 spacing at tile 4, 1 M4 at the notch corner
+     - 3,628 (top cells, ``signoff``)
+     - 577c833
+     - the tile signs off from a clean clone as in r41; the top on r41's flow misses hold into tile 6
+       and a scan output's setup by a few ps, VDD at the notch corner 1.99% again; routes and timing
+       vary between two runs of one flow
    * - `r43 <r43_top_input_repeaters_split.rst>`_
      - top
      - sign-off (r41's tile and global placement)
