@@ -811,7 +811,13 @@ buffers moved and the worst port skew read 37.0 ps.
 The control stage's ready register and the core reset synchronizer, at the east end of the spine C
 band, share a leaf buffer that is fed one level earlier than the tree builder fed it: its driver sits
 in spine A, about 130 um away, and through it the ready register was clocked 58.0 ps after the mean
-against the 47.2 ps that the port registers may lie from it (run r31).
+against the 47.2 ps that the port registers may lie from it (run r31). That feed still runs about
+150 um from spine A to the notch, and its route varies: 155 um, mostly on M5 in the column 1/2
+channel, in run r41, and 256 um with 196 um on M7 over tile 6 in run r43, where the register lay
+58.8 ps after the mean at SS. The ECO stage therefore moves the leaf buffer, then the feed's buffer,
+to the next faster threshold voltage while the register lies within 3 ps of the limit after the
+mean. On r43's extracted top both moved to SLVT, which put the register 44.6 ps after the mean on
+the ECO's own extraction, and ``signoff`` then passed every port skew item (run r44).
 
 From the tree stage on, the top's stages estimate wires with per-layer resistance and capacitance
 fitted to the routed and extracted top of run r31 (``make correlate-rc-top``, a least-squares fit

@@ -185,3 +185,61 @@ proc clock_skew::select_port_skew {share guard} {
   }
   return $swaps
 }
+
+# READY REGISTER'S PORT SKEW ON THE ROUTED TOP
+# The ready register's leaf buffer is fed one tree level early (cts.tcl), from a buffer in spine A
+# about 150 um away, and that feed's route varies from run to run: 155 um, mostly M5 in the column
+# 1/2 channel, in run r41, and 256 um with 196 um of M7 in run r43, where the register lay 58.8 ps
+# after the mean at SS against the 47.2 ps that port registers may lie from it. A ready register that
+# lies within GUARD ps of that limit after the mean has its leaf buffer, then the feed's buffer, moved
+# to the next faster threshold voltage, as often as that flavour exists. Returns the swaps.
+proc clock_skew::late_offset {register} {
+  set worst {}
+  foreach scene {slow fast} {
+    set mean [mean_clock_arrival clk $scene]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $register/CLK] vertices] 0] rise]
+    set late [expr {[sta::time_sta_ui [dict get $arrival clk $scene]] - $mean}]
+    if {$worst eq {} || $late > $worst} {
+      set worst $late
+    }
+  }
+  return $worst
+}
+
+proc clock_skew::ready_port_skew {share guard} {
+  set limit [expr {$share * [get_property [get_clocks clk] period]}]
+  set ready [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match {u_control.in_ready*} [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+  }]
+  if {[llength $ready] != 1} {
+    error "ready port skew: [llength $ready] ready registers found, one expected"
+  }
+  set register [[lindex $ready 0] getName]
+  set leaf [[[[lindex $ready 0] findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    error "ready port skew: $register has no clock driver"
+  }
+  set feed [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL"} {
+    error "ready port skew: [[$leaf getInst] getName] has no driver"
+  }
+  set swaps {}
+  set late [late_offset $register]
+  foreach buffer [list [$leaf getInst] [$feed getInst]] {
+    set name [$buffer getName]
+    while {$late > $limit - $guard} {
+      set master [get_property [get_cells $name] ref_name]
+      set target [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
+      if {$target eq $master} {
+        break
+      }
+      replace_cell [get_cells $name] $target
+      set late [late_offset $register]
+      lappend swaps [list $name $target]
+      puts [format "READY PORT SKEW: %s to %s, %s now %.1f ps after the mean against %.1f ps" $name $target $register $late $limit]
+    }
+  }
+  puts [format "READY PORT SKEW: %s lies %.1f ps after the mean against %.1f ps, %d buffers moved" \
+    $register $late $limit [llength $swaps]]
+  return $swaps
+}

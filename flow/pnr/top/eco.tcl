@@ -33,6 +33,7 @@ set swaps [clock_skew::skew_by_vt 10]
 # Then the select registers' buffers, which move them against the mean (clock_skew.tcl): port
 # registers may lie 5% of the clock's period from it, and the guard keeps 3 ps of that.
 lappend swaps {*}[clock_skew::select_port_skew 0.05 3]
+lappend swaps {*}[clock_skew::ready_port_skew 0.05 3]
 lappend swaps {*}[swap_slew_drivers 2]
 lappend swaps {*}[swap_setup_paths 4 500 25]
 lappend swaps {*}[revert_hold_paths 500]
