@@ -497,3 +497,15 @@ period, with placement parasitics unless a record says otherwise.
      - the block input repeaters split off the notch corner: the drop meets the limit on every net
        (1.66%, 1.80%, 1.70%); an odd group bus net laid 56 um along the band on M2 misses setup, and
        the ready register's clock feed, routed over tile 6, breaks the port skew limit
+   * - `r44 <r44_top_ready_port_skew_eco.rst>`_
+     - top
+     - sign-off (r43's routed database, ECO again)
+     - -125.5 (top, ``signoff``); -125.5 flat
+     - -544.4 (top)
+     - +9.7 (FF)
+     - as r43
+     - 1 M2 spacing at tile 6
+     - 3,647 (top cells, ``signoff``)
+     - b2660ad
+     - the ECO's ready register step (two buffers to SLVT) clears the port skew miss: clocks pass; the
+       rest as in r43

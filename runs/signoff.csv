@@ -25,11 +25,11 @@ dcc_top,core_area_um2,90300.4
 dcc_top,die_area_um2,90300.4
 dcc_top,excepted_endpoints,4262
 dcc_top,exceptions,18
-dcc_top,hold_slack_ns,0.009729
+dcc_top,hold_slack_ns,0.009875
 dcc_top,max_delays_ns,10.943
 dcc_top,multicycles,3
 dcc_top,period_ns,0.943
-dcc_top,power_mw,154.8
+dcc_top,power_mw,154.804
 dcc_top,setup_slack_ns,-0.125472
 dcc_top,synth_cells,15482
 dcc_top,timed_endpoints,34722

@@ -7,22 +7,22 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r41](runs/img/r41_top_routed.png)
+![Routed top level, run r43](runs/img/r43_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and it was rebuilt from an empty build folder and passed again (runs r12, r14, r28, r29,
-r36 and r41). The top is not yet. Its floorplan is accepted (run r16).
+r36, r41 and the release run r42). The top is not yet. Its floorplan is accepted (run r16).
 
-The last top run, r41, rebuilt both levels from an empty build folder and reads SIGNOFF FAIL at the
-top with 25 checks passed and three open: 75 pins over the slew limit at SS (worst 597.5 ps), a
-static drop of 1.98% on VDD against 1.9% in one corner of the spine C band, and three M2 spacing
-violations at the west edges of tiles 4 and 6. Setup meets by 0.17 ps and hold by 6.9 ps in every
-mode, lvs, drc and the clocks check pass, VSS reads 1.81% and VDD_CMP 1.70%, and the notch corner,
-where r39 and r40 left their routing violations, routes clean. The slack check fails only because
-its pending row, written for r39, matched nothing. Every own check passes on r41's final files but
-flat timing, which misses setup by 24.9 ps at SS. The drop over the limit lies where 280 of the 294
-block input repeaters crowd the band below the notch corner, beside the grid's stripe pair that r41
-leaves out there. These misses stand in `signoff/pending`, and the runs before r41 in `runs/`.
+The release run r42 (`make signoff` from a clean clone of 577c833) rebuilt both levels in about four
+hours. On r41's flow the top then missed hold into tile 6 by 11.0 ps and a scan output's setup by
+2.35 ps, where r41 had met both, and VDD dropped 1.99% at the notch corner again. The placement stage
+now takes the block input repeaters off that corner (run r43), and the ECO stage moves the ready
+register's clock buffers (run r44). The last top, r44, reads SIGNOFF FAIL with 25 checks passed: the
+drop meets the limit on every net (VDD 1.66%, VSS 1.80%, VDD_CMP 1.70%) and the clocks check passes,
+but setup misses by 125.5 ps on one odd group bus net that the router laid 56 um along the spine C
+band on M2, 93 pins exceed the slew limit, and one M2 spacing violation stands beside tile 6. Hold is
+met by 9.7 ps. Every own check passes on r44's final files but flat timing (setup -125.5 ps at SS on the same path, hold -3.1 ps into tile 2 with the tile at SS and the top at FF). These misses
+stand in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
 
@@ -30,17 +30,17 @@ leaves out there. These misses stand in `signoff/pending`, and the runs before r
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires +0.17 ps setup (SS), +6.9 ps hold (FF) after extraction and the ECO; flat across both levels -24.9 ps setup at SS, boundary paths into tiles 1 and 3 -23.1 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -125.5 ps setup (SS), +9.7 ps hold (FF) after extraction and the ECO (r41 +0.17 and +6.9 ps, r42 -2.35 and -11.0 ps); flat across both levels -125.5 ps setup at SS, boundary paths into tiles 1 and 3 -104.6 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41, r42, r44 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
-| Top-logic utilization | 56% | spine A 50.3%, spine C band 54.8%, control strip 52.5% (placed) | own utilization check, r41 |
+| Top-logic utilization | 56% | spine A 50.3%, spine C band 54.7%, control strip 52.5% (placed) | own utilization check, r44 |
 | Top global route | no overflow | met: 0 overflow on the placed top with the tile typed PAD for the global router, every cut at or under 56% | r16 |
-| SLVT share | at most 25% of cells | 0.2% of the tile, 0.7% of both levels | own SLVT count, r41 |
-| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.98%, VSS 1.81%, VDD_CMP 1.70% (r41; r40 1.65%, 1.80%, 1.70%) | r10, r40, r41 |
-| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r36, r41 |
-| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r36, r41 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from an empty build folder; top: SIGNOFF FAIL, 25 checks pass, slew, IR drop and routing open; slack passes but fails on a pending row that matched nothing | r10, r41 |
+| SLVT share | at most 25% of cells | 0.2% of the tile, 0.7% of both levels | own SLVT count, r44 |
+| Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
+| Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
+| PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone; top: SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing | r10, r42, r44 |
 
 ## Status
 
@@ -50,14 +50,13 @@ coverage and mutants, the constraints of every mode, the power intent, synthesis
 the tile from placement through its clock tree, routing, an ECO, GDS, hand-off views and a passing
 sign-off run.
 
-Open: a clean top. The last release run (r36) is `make signoff THREADS=8 ALLOW_CONGESTION=1` from a
-clean clone of b097eb4 with an empty build folder: it rebuilt both levels to GDS, signed off the tile
-again, read SIGNOFF FAIL at the top (ir and electrical open) and ran every own check. Its top's
-detailed route was held stopped for 73.5 minutes while r37 routed. r41 rebuilt both levels from an
-empty build folder in the checkout itself, not a clean clone, with stages run one by one and its
-tree, global route and repair taken from a scratch folder, so it is not a release run.
+Open: a clean top. The last release run, r42, is `make -j2 signoff THREADS=8 ALLOW_CONGESTION=1`
+from a clean clone of 577c833 with an empty build folder: it rebuilt both levels to GDS in 4 hours
+and 4 minutes, signed off the tile again, read SIGNOFF FAIL at the top (slack failed; routing, ir and
+electrical open) and ran every own check. r43 and r44 took the later placement and ECO changes from
+r41's global placement in the checkout's own build folder, so they are not release runs.
 
-Since the release run r29, the top has changed in these ways (runs r31 to r41):
+Since the release run r29, the top has changed in these ways (runs r31 to r44):
 
 - the tile's views stage reads the extracted wires back into timing and writes the mean clock
   arrival at the tile's registers (255 ps after the pin at SS), and the top's tree balances against
@@ -83,19 +82,24 @@ Since the release run r29, the top has changed in these ways (runs r31 to r41):
 - after r40: the grid leaves the stripe pair nearest the notch's west edge out of spine C, the clamp
   enable's upper tree levels are split by location, the odd group bus's spine A repeater in the
   driver's column hangs on the driver's net, and tile 5's clock branch crosses first and runs along
-  the spine C band (run r41).
+  the spine C band (run r41);
+- after r42: a block input repeater whose loads lie more than 55 um east of its pin stands halfway to
+  them in the spine C band, and the others of the notch's west edge stand 6 um west of their pins,
+  which takes them off the notch corner (run r43); the ECO stage moves the ready register's leaf
+  buffer and its feed's buffer to a faster threshold voltage when the register lies within 3 ps of
+  the port skew limit (run r44).
 
-What stays open at the top, after r41: slew on group bus repeater nets, driver buffer nets and
-group bus driver nets whose routed wires, not their drivers, set the slew (sized up to BUFx24f on
-r39's extracted top, 46 of 68 still missed; a metal ECO that repaired slew alone on r41's routed
-database left 81 pins over, where r41 has 75); the drop at the notch corner of the spine C band,
-where the block input repeaters crowd; three M2 spacing violations where wires run down the channels
-beside tiles 4 and 6; and flat timing, which misses setup into tiles 1 and 3 by 23.1 ps at SS and
-finds the tiles' registers clocked 518 to 598 ps after the port, where the top's tree stage balanced
-them within 535 to 567 ps on its estimate. Setup and hold have moved by tens of ps from one run to the
-next (setup r36 +0.014 ps, r37 -40.4 ps, r40 -24.9 ps, r41 +0.17 ps). The clamp check, the UPF
-check, power-off, reset and scan shift simulations, the SLVT share and the utilization check pass on
-r41's final files.
+What stays open at the top, after r44: setup on odd group bus paths whose net the router lays along
+the spine C band on M2 (-125.5 ps in r43 and r44 through 56 um of M2 on one net); slew on driver
+buffer nets and group bus repeater nets whose routed wires, not their drivers, set the slew (93 pins;
+sized up to BUFx24f on r39's extracted top, 46 of 68 still missed; a metal ECO that repaired slew
+alone on r41's routed database left 81 pins over, where r41 has 75); one M2 spacing violation where
+block input wires run down the channel beside tile 6; and flat timing, which misses setup into tiles
+1 and 3 on the same path and finds the tiles' registers clocked 516 to 597 ps after the port, most of
+the spread from the ECO's clock skew moves. Setup and hold move by tens of ps from one run to the next,
+even between two runs of one flow (setup r36 +0.014 ps, r37 -40.4 ps, r40 -24.9 ps, r41 +0.17 ps, r42
+-2.35 ps and hold -11.0 ps, r44 -125.5 ps). The clamp check, the UPF check, power-off, reset and scan
+shift simulations, the SLVT share and the utilization check pass on r44's final files.
 
 ## Tools
 
