@@ -31,8 +31,8 @@ Top-level ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously and released through a 2-flop reset
-       synchronizer
+     - core reset, active low, passed to ``clk`` by a 2-flop synchronizer of both edges. It must be
+       held low for at least two ``clk`` cycles, and a shorter pulse may be missed.
    * - ``in_valid``
      - in
      - 1
@@ -48,7 +48,7 @@ Top-level ports
      - 1
      - clk
      - the block is taken when ``in_valid`` is also high. Low while the synchronized core reset is
-       asserted.
+       asserted, so low in every cycle at whose end the core takes its reset.
    * - ``out_valid``
      - out
      - 1
@@ -124,7 +124,8 @@ Top-level ports
      - in
      - 1
      - async
-     - power good of VDD_CMP from the board regulator, synchronized into ``clk`` by 2 flops
+     - power good of VDD_CMP from the board regulator, synchronized into ``clk`` by 2 flops. A low pulse
+       of two ``clk`` cycles or more is always seen, and a shorter one may be missed.
 
 .. list-table:: Port timing budgets (outside the design)
    :header-rows: 1
@@ -260,13 +261,22 @@ Registers
 
 STATUS reports the controller's applied state. Bit 0 is high in every state but COMPRESS and
 CMP_DRAIN. Bit 2 is high in PG_WAIT, BYP_DRAIN, TILE_RESET, CMP_DRAIN and LOSS. Bit 1 is set in the first
-cycle of LOSS and cleared in the first cycle of COMPRESS. Each bit crosses to ``ring_clk`` through its
-own 2-flop synchronizer, so a STATUS read reflects the controller two to three ring cycles late, and for
-one ring cycle it can mix a changed bit with an unchanged one. Software waits for bit 2 to read 0 before
-it relies on bit 0.
+cycle of LOSS and cleared in the first cycle of COMPRESS. A read returns STATUS as it stands in the
+read's entry cycle.
 
-A MODE change reaches the controller through a 2-flop synchronizer on ``clk``, two to three core cycles
-after the write's entry cycle ends.
+Each bit crosses to ``ring_clk`` through its own 2-flop synchronizer, so STATUS reflects the controller
+two to three ring cycles late, and the bits of one change can reach the node up to two ring cycles
+apart. The node therefore also reads bit 2 as 1 in a ring cycle in which bit 0, 1 or 2 changes at its
+synchronizer output and in the ring cycle after it. A read with bit 2 at 0 thus never mixes old and new
+values, and its bits 0 and 1 are the applied values of the state that it reports. Bit 3 is not
+qualified and can lag or lead the other bits by up to two ring cycles.
+
+The controller sees a MODE change in the cycle that begins with the second ``clk`` edge after its
+synchronizer's input changes, or with the third where the first stage resolves late. The wire from MODE
+to that input takes at most one core cycle, so the controller sees a write two to four core cycles
+after the write's entry cycle ends. A read that enters five or more ring cycles after the write's entry
+cycle reflects the controller's answer to the write. Software waits for bit 2 to read 0 in such reads
+before it relies on bits 0 and 1.
 
 
 Mode sequences
@@ -274,7 +284,9 @@ Mode sequences
 
 The mode controller runs on ``clk`` and acts on the synchronized MODE bit (the request) and the
 synchronized ``pwr_cmp_good`` (power good). Its states are described in the specification (section Mode
-controller). Cycle numbers below count from the first cycle in which the controller sees the event.
+controller). Cycle numbers below count from the first cycle in which the controller sees the event,
+which is the cycle that begins with the second ``clk`` edge after the synchronizer's input changes, or
+with the third where its first stage resolves late.
 
 .. list-table:: Sequences in normal operation
    :header-rows: 1
@@ -374,11 +386,12 @@ Power good
 A block whose result beat 0 or beat 1 reaches the output stage while the clamps are on is lost. A block
 whose result was already complete when LOSS began leaves with its data.
 
-In test mode (``scan_mode`` 1, ``scan_en`` 0) the functional paths run as in COMPRESS, but the clamps
-follow ``pwr_cmp_good`` at the port while the controller still sees it through its synchronizer. A fall
-in cycle ``f`` then zeroes tile results before LOSS marks their blocks. The block accepted in ``f - 17``
-leaves with beat 1 zero, and the blocks accepted in ``f - 16`` and ``f - 15`` leave as lost blocks, in
-their own slots.
+In test mode (``scan_mode`` 1, ``scan_en`` 0) the controller and the data paths run as in functional
+mode, but the clamps follow ``pwr_cmp_good`` at the port while the controller still sees it through its
+synchronizer. With ``f`` the cycle in which the controller sees power good low, a fall at the port in
+cycle ``f - 2`` zeroes tile results from that cycle. The block accepted in ``f - 20`` leaves with beat 1
+zero, the blocks accepted in ``f - 19`` and ``f - 18`` leave as lost blocks in their own slots, and LOSS
+marks ``f - 17`` to ``f`` as in functional mode.
 
 Resets in mid-traffic
 ---------------------
@@ -390,19 +403,23 @@ Resets in mid-traffic
    * - Reset
      - Outcome
    * - Core
-     - ``in_ready`` falls as soon as ``rst_n`` falls, so no block is taken in any cycle of the reset. A
-       result already in ``OUT_REG`` when ``rst_n`` falls is still presented until the next ``clk``
-       edge, then every output is zero. Every block in flight is dropped without ``out_valid``. The
-       controller is in BYPASS with clamps on and tile reset asserted, the sticky bit is cleared and
-       the request and power good synchronizers read bypass and 0. MODE is untouched, so with MODE at
+     - The core takes its reset at the third ``clk`` edge after ``rst_n`` falls, or at the fourth where
+       the synchronizer's first stage resolves late. ``in_ready`` falls at the edge before, so no block
+       is taken in the cycle that ends with the reset edge or in any later cycle of the reset. Up to the
+       reset edge the core runs normally, so a result that ``OUT_REG`` loads before it is presented
+       whole, and from the reset edge every output is zero. Every output changes only just after
+       ``clk`` edges. Every block in flight at the reset edge, including those accepted after
+       ``rst_n`` fell, is dropped without ``out_valid``. The controller is in BYPASS with clamps on and
+       tile reset asserted, the sticky bit is cleared and the request and power good synchronizers
+       read bypass and 0. MODE is untouched, so with MODE at
        compress and power good high the controller runs the full sequence to compression after the
        release. The ring keeps working throughout.
    * - Ring
      - Packets offered while ``ring_rst_n`` is low are dropped, neither forwarded nor answered. A packet
        taken in the cycle before the reset leaves in the first reset cycle. MODE returns to bypass, so
        the controller drains into BYPASS as for a written bypass request and loses no block. The STATUS
-       synchronizers reset to 0x01, so STATUS reads 0x01 for the first two ring cycles after the
-       release, then the applied state.
+       synchronizers reset to 0x01 and bit 2 reads 1 in the first three ring cycles after the
+       release, so no read after the reset has bit 2 at 0 before the node holds the applied state.
    * - Tiles
      - Tile reset is owned by the controller and cannot be requested. It is asserted only in states in
        which the tile outputs are clamped and no compressed block needs the tiles (a block still in a
@@ -418,7 +435,8 @@ First transfer after each reset
    * - Reset
      - Outcome
    * - Core
-     - In the first cycle in which the synchronized reset is released, ``in_ready`` is high (BYPASS). A
+     - The synchronized reset is released at the second ``clk`` edge after ``rst_n`` rises, or at the
+       third. In the first cycle after that edge ``in_ready`` is high (BYPASS). A
        block offered then is accepted as block 0 and leaves bypassed 3 cycles later.
    * - Ring
      - A packet in the first ``ring_clk`` cycle with ``ring_rst_n`` high is taken, and its forward or
@@ -460,7 +478,8 @@ parameter overrides.
    * - ``rst_n``
      - in
      - 1
-     - synchronous active-low reset from a register of the top's mode controller, registered at the pin, so it acts one cycle after the pin
+     - synchronous active-low reset from a register of the top's mode controller, registered at the
+       pin, so it acts one cycle after the pin. One cycle low resets the tile.
    * - ``blk_valid``
      - in
      - 1
@@ -472,16 +491,18 @@ parameter overrides.
    * - ``res_valid``
      - out
      - 1
-     - high in the cycle of result beat 0, 16 cycles after ``blk_valid``, from a register
+     - high in the cycle of result beat 0, 16 cycles after ``blk_valid``, from a register. Zero from
+       two cycles after ``rst_n`` falls at the pin.
    * - ``res_count``
      - out
      - 3
-     - sector count with result beat 0, else 0, from a register
+     - sector count with result beat 0, else 0, from a register. Zero from two cycles after ``rst_n``
+       falls at the pin.
    * - ``res_data``
      - out
      - 512
      - result bits [511:0] with ``res_valid``, bits [1023:512] in the next cycle, zero in every other
-       cycle, from a register
+       cycle, from a register. Zero from two cycles after ``rst_n`` falls at the pin.
    * - ``scan_en``
      - in
      - 1

@@ -364,8 +364,14 @@ Every crossing carries a level. The MODE bit crosses to ``clk`` through a 2-flop
 STATUS bit crosses to ``ring_clk`` through its own 2-flop synchronizer. There is no toggle or handshake,
 so a reset of either domain alone leaves the two sides agreeing again after a few cycles. A MODE value
 holds for at least one ring cycle, longer than the two core cycles the synchronizer needs, so the
-controller sees every value written. Because the STATUS bits are synchronized one by one, a read can mix
-new and old bits for one ring cycle. Software polls until bit 2 is 0.
+controller sees every value written.
+
+The STATUS bits are synchronized one by one, so the bits of one controller change can reach the node
+up to two ring cycles apart (one from the sampling edge, since the wires are bounded to one core cycle,
+and one from a late first stage). The node holds bit 2 high in each cycle in which bit 0, 1 or 2
+changes at its synchronizer output, in the cycle after it and in the three cycles after a ring reset.
+A read with bit 2 at 0 therefore carries one controller state and never a mix. Software polls until bit
+2 is 0, from the fifth ring cycle after its MODE write on.
 
 Resets
 ------
@@ -378,9 +384,10 @@ Resets
      - Mechanism
      - Effect
    * - Core (``rst_n``)
-     - asynchronous assert at the port, released through a 2-flop reset synchronizer
-     - ``in_ready`` falls at once (the ``in_ready`` register is ANDed with the synchronized reset).
-       Every ``clk`` register resets synchronously, the controller enters BYPASS with clamps on and tile
+     - asynchronous at the port, both edges passed to ``clk`` through a 2-flop synchronizer
+     - The synchronized reset falls two or three cycles after ``rst_n``, and ``in_ready`` with it (the
+       ``in_ready`` register is ANDed with the synchronized reset). At the next edge every ``clk``
+       register resets synchronously, the controller enters BYPASS with clamps on and tile
        reset asserted, and blocks in flight are dropped without ``out_valid``. MODE and the ring are
        untouched, so a compress request re-runs the sequence to compression after release.
    * - Ring (``ring_rst_n``)
@@ -393,8 +400,9 @@ Resets
      - asserted in every state but COMPRESS and CMP_DRAIN, so a tile is only reset while its outputs
        are clamped. All tile clock gates are open in reset, so gated state is reset or overwritten.
 
-Only ``dcc_reset_sync`` has asynchronous flops, because the ASAP7 scan flip-flops have no asynchronous
-reset. Every other flop resets synchronously or, in the data path, has no reset.
+No flop has an asynchronous reset, because the ASAP7 scan flip-flops have none. The core reset is a
+``clk`` register, so its assertion reaches every register and ``in_ready`` on a ``clk`` edge and is timed
+like any other path. Every flop resets synchronously or, in the data path, has no reset.
 
 
 Tile microarchitecture
@@ -971,7 +979,8 @@ Shift runs at 100 MHz on both clock ports. ``scan_en`` is also the test enable o
 Tile scan outputs pass the tile clamps like every other tile output. In scan mode the clamp enable
 follows ``~pwr_cmp_good`` at the port rather than the controller's clamp register, whose flops are
 shifting. The top chains therefore shift with PD_CMP off (tile chains read 0), and the tile chains can
-be read when PD_CMP is on.
+be read when PD_CMP is on. While ``scan_en`` is high the ports carry no valid traffic, and a core and a
+ring reset restore operation after shift.
 
 The reference model's tests (pytest) cover the format and the top's port behaviour, and the generator
 ``model/make_vectors.py`` writes the encoder vectors in ``tests/cases/``. The self-checking testbench

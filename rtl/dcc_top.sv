@@ -50,7 +50,7 @@ module dcc_top (
   logic [1:0][511:0]   result_data;
 
   // CORE RESET
-  dcc_reset_sync u_reset_sync (
+  dcc_reset_sync u_sync_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .sync_rst_n (core_rst_n)
@@ -73,8 +73,8 @@ module dcc_top (
     .power_good      (power_good)
   );
 
-  // The port falls combinationally with the synchronized reset, so no block is taken in
-  // the first cycle of a core reset.
+  // The port is low in every cycle at whose end the core takes its reset. Both terms are clk
+  // registers, so it changes only after clk edges.
   assign in_ready = in_ready_register & core_rst_n;
   assign accept = in_valid & in_ready;
 

@@ -25,6 +25,10 @@ module dcc_top_ring (
   logic [1:0]  address;
   logic [7:0]  payload;
   logic        local_request;
+  logic [3:0]  status_sync;
+  logic [2:0]  qualified_last;    // status bits 0 to 2 one cycle earlier
+  logic        qualified_change;
+  logic [1:0]  settle_count;
   logic [3:0]  status;
   logic [7:0]  read_data;
   logic [15:0] packet_next;
@@ -36,7 +40,7 @@ module dcc_top_ring (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  (applied_bypass),
-    .data_out (status[0])
+    .data_out (status_sync[0])
   );
 
   dcc_sync #(
@@ -45,7 +49,7 @@ module dcc_top_ring (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  (power_loss),
-    .data_out (status[1])
+    .data_out (status_sync[1])
   );
 
   dcc_sync #(
@@ -54,7 +58,7 @@ module dcc_top_ring (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  (sequence_active),
-    .data_out (status[2])
+    .data_out (status_sync[2])
   );
 
   dcc_sync #(
@@ -63,8 +67,33 @@ module dcc_top_ring (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  (power_good),
-    .data_out (status[3])
+    .data_out (status_sync[3])
   );
+
+  // STATUS QUALIFIER
+  // Bits 0 to 2 cross one by one, so the bits of one controller change can reach the node up to two
+  // ring cycles apart. Bit 2 reads high in a cycle in which one of them changed, in the cycle after it
+  // and for three cycles from a ring reset, so a read with bit 2 low never mixes old and new bits.
+  assign qualified_change = status_sync[2:0] != qualified_last;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      qualified_last <= 3'b001;
+      settle_count <= 2'd3;
+    end else begin
+      qualified_last <= status_sync[2:0];
+      if (qualified_change) begin
+        settle_count <= 2'd1;
+      end else if (settle_count != 2'd0) begin
+        settle_count <= settle_count - 2'd1;
+      end
+    end
+  end
+
+  assign status[0] = status_sync[0];
+  assign status[1] = status_sync[1];
+  assign status[2] = status_sync[2] || qualified_change || settle_count != 2'd0;
+  assign status[3] = status_sync[3];
 
   // PACKET FIELDS
   assign hops = ring_in_data[15:12];

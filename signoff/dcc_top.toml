@@ -61,7 +61,7 @@ reason = "regulator power-good level, sampled by a two-flop synchronizer into cl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bypass"]
-reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "core reset, asynchronous at the port; both edges pass through the two-flop reset synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,7 +73,7 @@ reason = "MODE request level from ring_clk, through its own two-flop synchronize
 scheme = "synchroniser"
 from = ["u_control.clamp", "u_control.power_loss", "u_control.sequence_active", "u_control.u_sync_power.data_out"]
 to = ["u_ring.u_sync_*"]
-reason = "STATUS levels from clk, each through its own two-flop synchronizer into ring_clk; the power-good level is the output register of its clk synchronizer"
+reason = "STATUS levels from clk, each through its own two-flop synchronizer into ring_clk, with bit 2 held high by the node while bits 0 to 2 settle; the power-good level is the output register of its clk synchronizer"
 
 # POWER
 [power]

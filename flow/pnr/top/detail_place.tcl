@@ -369,7 +369,7 @@ foreach iterm [$ready_gate getITerms] {
     lappend chain [$driver getInst]
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  if {$driver ne "NULL" && [string match *reset_sync* [[$driver getInst] getName]] && [[[$driver getInst] getMaster] isSequential]} {
+  if {$driver ne "NULL" && [string match u_sync_reset.* [[$driver getInst] getName]] && [[[$driver getInst] getMaster] isSequential]} {
     lappend ready_cells {*}$chain [$driver getInst]
   }
 }
