@@ -53,6 +53,7 @@ module dcc_top_tb;
   real         period_ns = 0.943;
   realtime     clk_high;
   realtime     clk_low;
+  int          period_ps;
   logic        configured = 1'b0;
 
   localparam realtime RING_HALF_PERIOD = 2.5;
@@ -64,10 +65,28 @@ module dcc_top_tb;
   localparam int      ERROR_LIMIT = 20;
 
   // CLOCKS
+  // Edge k of clk (from 1) comes at first_edge_ps + (k - 1) * period_ps, and the core process counts
+  // it as cycle k.
+  realtime rise_time = -1.0;
+  longint  first_edge_ps = -1;
+
+  // The simulator rounds $realtime to the time unit inside a larger expression, so it is read into a
+  // variable first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   initial begin : core_clock
     wait (configured);
     forever begin
-      #(clk_low) clk = 1'b1;
+      #(clk_low);
+      rise_time = $realtime;
+      if (first_edge_ps < 0) begin
+        first_edge_ps = now_ps();
+      end
+      clk = 1'b1;
       #(clk_high) clk = 1'b0;
     end
   end
@@ -219,8 +238,47 @@ module dcc_top_tb;
   logic    entry_pending = 1'b0;
   longint  entry_accept_cycle = -1;              // first acceptance after in_ready was low through a tile reset
   logic    checking = 1'b0;
-  logic    reset_seen = 1'b0;
-  int      since_release = 0;
+
+  // CORE RESET TRACKING
+  // The core takes its reset at the third edge from the fall of rst_n, counting an edge at the same
+  // instant as the first, and releases it at the second edge from the rise. An edge at the same instant
+  // may also miss the change, as a late first stage would, and every later step then comes one edge
+  // later. The power-up reset counts as taken long before the first edge.
+  longint  reset_fall_ps = 0;
+  longint  fall_edge = -2;            // first edge at or after the fall
+  logic    fall_on_edge = 1'b0;
+  longint  reset_edge = -1;           // edge at which the core takes its reset, 0 while undecided
+  longint  rise_edge = -1;            // first edge at or after the rise, -1 while rst_n is low
+  logic    rise_on_edge = 1'b0;
+  logic    release_late = 1'b0;
+  int      reset_count = 0;
+  int      resets_on_edge = 0;
+  int      resets_late = 0;
+  int      results_at_reset = 0;
+  int      dropped_count = 0;
+  int      dropped_after_fall = 0;
+
+  function automatic longint edge_from(longint time_ps, output logic on_edge);
+    longint offset;
+    offset = time_ps - first_edge_ps;
+    if (offset <= 0) begin
+      on_edge = offset == 0;
+      return 1;
+    end
+    on_edge = offset % period_ps == 0;
+    return 1 + (offset + period_ps - 1) / period_ps;
+  endfunction
+
+  function automatic void drop_flights();
+    foreach (flights[i]) begin
+      if (flights[i].accept_cycle >= fall_edge) begin
+        dropped_after_fall++;
+      end
+    end
+    dropped_count += flights.size();
+    flights.delete();
+    last_kind = KIND_NONE;
+  endfunction
 
   function automatic string describe(result_t value);
     return $sformatf("valid %0b count %0d enables %4b", value.valid, value.count, value.sector_en);
@@ -341,6 +399,21 @@ module dcc_top_tb;
     end
   endfunction
 
+  // OUTPUT INSTANTS
+  // Every core output comes from a clk register, so in a zero-delay simulation it changes only at the
+  // instant of a rising edge.
+  int output_changes = 0;
+
+  always @(in_ready, out_valid, out_data, out_sector_en, out_sector_count) begin
+    if (checking) begin
+      output_changes++;
+      if ($realtime != rise_time) begin
+        fail($sformatf("core outputs changed %0d ps after the last rising edge of clk (in_ready %b, out_valid %b)",
+                       now_ps() - first_edge_ps - (cycle - 1) * period_ps, in_ready, out_valid));
+      end
+    end
+  end
+
   // TRAFFIC
   typedef enum int {TRAFFIC_UNIQUE, TRAFFIC_SMOOTH, TRAFFIC_MIXED, TRAFFIC_SPARSE} traffic_t;
 
@@ -388,31 +461,72 @@ module dcc_top_tb;
   // Every output is sampled at the rising edge, before the edge updates it, and inputs change after the edge.
   always @(posedge clk) begin
     logic    accepted;
-    logic    first_reset_edge;
+    logic    dropped;
     flight_t entry;
     block_t  next_block;
 
     cycle++;
-    first_reset_edge = !rst_n && !reset_seen;
-    reset_seen = !rst_n;
-    since_release = !rst_n ? 0 : since_release + 1;
     accepted = in_valid && in_ready === 1'b1;
+
+    // RESET EDGE
+    // Where a fall at an edge instant leaves the reset edge open, in_ready high at the third edge or a
+    // result at the fourth shows that the reset came at the fourth.
+    dropped = 1'b0;
+    if (reset_edge == 0 && fall_edge > 0) begin
+      if (cycle == fall_edge + 2) begin
+        if (!fall_on_edge) begin
+          reset_edge = cycle;
+        end else if (in_ready === 1'b1) begin
+          reset_edge = cycle + 1;
+        end
+      end else if (cycle == fall_edge + 3) begin
+        reset_edge = out_valid === 1'b1 ? cycle : cycle - 1;
+        if (reset_edge == cycle - 1) begin
+          drop_flights();
+          dropped = 1'b1;
+        end
+      end
+      if (reset_edge == fall_edge + 3) begin
+        resets_late++;
+      end
+    end
 
     // OUTPUTS
     if (checking) begin
       check_outputs();
-      if ((!rst_n || since_release <= 2) && in_ready !== 1'b0) begin
-        fail($sformatf("in_ready is %b while the core is in reset", in_ready));
+      if (reset_edge > 0 && cycle == reset_edge) begin
+        if (out_valid === 1'b1) begin
+          results_at_reset++;
+        end
+        if (!dropped) begin
+          drop_flights();
+        end
       end
-      if (rst_n && since_release == 3 && in_ready !== 1'b1) begin
-        fail("in_ready is low in the first cycle after the core reset synchronizer releases");
+
+      // in_ready is low from the reset edge up to the release and high in the first cycle after it.
+      if (rise_edge > 0 && cycle == rise_edge + 2) begin
+        if (in_ready === 1'b1) begin
+          reset_edge = 0;
+          fall_edge = -2;
+          rise_edge = -1;
+        end else if (rise_on_edge) begin
+          release_late = 1'b1;
+        end else begin
+          fail("in_ready is low in the first cycle after the core reset releases");
+        end
+      end else if (rise_edge > 0 && cycle == rise_edge + 3 && release_late) begin
+        if (in_ready !== 1'b1) begin
+          fail("in_ready is low in the first cycle after a late core reset release");
+        end
+        reset_edge = 0;
+        fall_edge = -2;
+        rise_edge = -1;
+      end else if (reset_edge != 0 && cycle >= reset_edge && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready is %b in cycle %0d of the core reset, which began at edge %0d (%0d after the fall of rst_n)",
+                       in_ready, cycle - reset_edge, reset_edge, reset_edge - fall_edge + 1));
       end
       if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
         fail("in_ready is unknown");
-      end
-      if (first_reset_edge) begin
-        flights.delete();
-        last_kind = KIND_NONE;
       end
     end
 
@@ -716,20 +830,64 @@ module dcc_top_tb;
     #(clk_high / 2.0);
   endtask
 
-  task automatic assert_core_reset();
-    mid_cycle();
+  // CORE RESET
+  // Phases in ps after a rising edge of clk: on it, just after and just before it, on and around the
+  // falling edge, or anywhere in the cycle.
+  function automatic int reset_phase();
+    case (random_below(8))
+      0: return 0;
+      1: return 1;
+      2: return period_ps - 1;
+      3: return period_ps / 2;
+      4: return period_ps / 2 - 1;
+      5: return period_ps / 2 + 1;
+      default: return random_below(period_ps);
+    endcase
+  endfunction
+
+  task automatic at_phase(int phase);
+    @(posedge clk);
+    if (phase > 0) begin
+      #(real'(phase) / 1000.0);
+    end
+  endtask
+
+  task automatic assert_core_reset_at(int phase);
+    at_phase(phase);
     rst_n = 1'b0;
+    reset_fall_ps = now_ps();
+    fall_edge = edge_from(reset_fall_ps, fall_on_edge);
+    reset_edge = 0;
+    rise_edge = -1;
+    release_late = 1'b0;
+    reset_count++;
+    if (fall_on_edge) begin
+      resets_on_edge++;
+    end
     note_change();
     blocked_from = cycle;
     compress_locked = 1'b0;
     sticky_allowed = 1'b0;
   endtask
 
+  task automatic assert_core_reset();
+    assert_core_reset_at(reset_phase());
+  endtask
+
+  // rst_n is held low for two clk periods at least, the shortest pulse that the interface guarantees.
   task automatic release_core_reset();
-    mid_cycle();
+    int phase;
+    phase = reset_phase();
+    do begin
+      at_phase(phase);
+    end while (now_ps() - reset_fall_ps < 2 * period_ps);
     rst_n = 1'b1;
+    rise_edge = edge_from(now_ps(), rise_on_edge);
     mark_event();
-    hold_compression_back(SEEN_RELEASE);
+    event_cycle = rise_edge - 1;
+    if (rise_edge - 1 + SEEN_RELEASE + ENTRY_IDLE > earliest_compress) begin
+      earliest_compress = rise_edge - 1 + SEEN_RELEASE + ENTRY_IDLE;
+    end
   endtask
 
   // Blocks accepted from 17 cycles before the controller sees a power loss up to that cycle are lost,
@@ -836,6 +994,8 @@ module dcc_top_tb;
              status_reads);
     $display("compressed blocks by sector count 1 to 4: %0d %0d %0d %0d", sector_histogram[1], sector_histogram[2],
              sector_histogram[3], sector_histogram[4]);
+    $display("core resets %0d, %0d with rst_n falling at an edge instant and %0d of these taken an edge late; %0d results presented at the reset edge, %0d blocks dropped (%0d accepted after the fall)",
+             reset_count, resets_on_edge, resets_late, results_at_reset, dropped_count, dropped_after_fall);
   endfunction
 
   // RING PROTOCOL
@@ -990,41 +1150,65 @@ module dcc_top_tb;
     $display("vectors checked: %0d", count);
   endtask
 
+  // Resets of the core under full traffic, each with the fall of rst_n at another phase of clk. Ring
+  // reads run through each reset, and a block is offered in the first cycle after every release.
   task automatic test_core_reset();
+    localparam int ROUNDS = 8;
+    int         phases [ROUNDS];
     logic [7:0] value;
+    phases = '{0, 1, period_ps - 1, period_ps / 2, period_ps / 2 - 1, period_ps / 2 + 1, random_below(period_ps),
+               random_below(period_ps)};
     start_bench(1'b1);
     traffic_kind = TRAFFIC_SMOOTH;
     traffic_rate = 100;
     enter_compression();
-    wait_blocks(100);
-
-    // reset in mid-traffic, ring used throughout
-    assert_core_reset();
-    fork
-      begin
-        ring_read(REGISTER_MODE, value);
-        require(value == 8'd0, $sformatf("ring: MODE reads %h during core reset", value));
-        ring_read(REGISTER_STATUS, value);
+    for (int round = 0; round < ROUNDS; round++) begin
+      // the last two rounds reset the core in bypass
+      if (round == ROUNDS - 2) begin
+        enter_bypass();
       end
-      wait_cycles(12);
-    join
-    first_ready_cycle = -1;
-    first_accept_cycle = -1;
-    release_core_reset();
-    ring_read(REGISTER_MODE, value);
-    require(value == 8'd0, $sformatf("ring: MODE reads %h right after core reset", value));
+      wait_blocks(30 + random_below(40));
+      if (round % 2 == 1) begin
+        traffic_kind = TRAFFIC_UNIQUE;
+      end else begin
+        traffic_kind = TRAFFIC_SMOOTH;
+      end
 
-    // first transfer, then the sequence back to compression
-    expect_first(KIND_BYPASS, "core reset release, first bypassed block", SEEN_RELEASE - 2, SEEN_RELEASE - 2);
-    require(first_accept_cycle == first_ready_cycle,
-            $sformatf("block offered since reset accepted in cycle %0d, in_ready returned in cycle %0d", first_accept_cycle,
-                      first_ready_cycle));
-    expect_entry("core reset release", SEEN_RELEASE, 0);
-    wait_applied(1'b0, 3000.0);
+      // reset in mid-traffic, ring used throughout
+      assert_core_reset_at(phases[round]);
+      fork
+        begin
+          ring_read(REGISTER_MODE, value);
+          require(value == {7'd0, mode_request}, $sformatf("ring: MODE reads %h during core reset", value));
+          ring_read(REGISTER_STATUS, value);
+        end
+        wait_cycles(4 + random_below(10));
+      join
+      first_ready_cycle = -1;
+      first_accept_cycle = -1;
+      release_core_reset();
+      ring_read(REGISTER_MODE, value);
+      require(value == {7'd0, mode_request}, $sformatf("ring: MODE reads %h right after core reset", value));
+
+      // first transfer, then the sequence back to compression
+      expect_first(KIND_BYPASS, "core reset release, first bypassed block", SEEN_RELEASE - 2,
+                   SEEN_RELEASE - 2 + int'(rise_on_edge));
+      require(first_accept_cycle == first_ready_cycle,
+              $sformatf("block offered since reset accepted in cycle %0d, in_ready returned in cycle %0d", first_accept_cycle,
+                        first_ready_cycle));
+      if (!mode_request) begin
+        expect_entry("core reset release", SEEN_RELEASE, int'(rise_on_edge));
+        wait_applied(1'b0, 3000.0);
+      end
+    end
+    enter_compression();
     wait_blocks(100);
     traffic_kind = TRAFFIC_UNIQUE;
     wait_blocks(50);
     drain();
+    require(dropped_after_fall > 0 && results_at_reset > 0,
+            $sformatf("core resets dropped %0d blocks accepted after the fall and presented %0d results at the reset edge",
+                      dropped_after_fall, results_at_reset));
   endtask
 
   task automatic test_ring_reset();
@@ -1040,7 +1224,7 @@ module dcc_top_tb;
     ring_reset_left = 3;
     ring_post(make_packet(4'd0, OP_READ, REGISTER_MODE, 8'h00));
     ring_transfer(make_packet(4'd0, OP_READ, REGISTER_STATUS, 8'h00), valid, response);
-    require(valid && response == make_packet(4'd0, OP_READ_RESPONSE, REGISTER_STATUS, 8'h01),
+    require(valid && response == make_packet(4'd0, OP_READ_RESPONSE, REGISTER_STATUS, 8'h05),
             $sformatf("ring: STATUS in the second cycle after ring reset answered with valid %b data %h", valid, response));
     {valid, response} = ring_results[ring_queued - 2];
     require(valid && response == make_packet(4'd0, OP_READ_RESPONSE, REGISTER_MODE, 8'h01),
@@ -1353,7 +1537,6 @@ module dcc_top_tb;
 
   // MAIN
   initial begin : main
-    int period_ps;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
