@@ -160,8 +160,19 @@ module dcc_top_tb;
   longint first_bypassed_since = -1;
   longint last_compressed_since = -1;
 
+  // POLLING WINDOW
+  // A MODE write that changes the request of a settled controller opens a window in which every read
+  // entering five or more ring cycles after the write's entry cycle and showing bit 2 at 0 must show the
+  // written mode. The next event of any kind closes it.
+  logic   polling_active = 1'b0;
+  logic   polling_bypass = 1'b0;
+  longint polling_from_ps = 0;
+  int     polling_writes = 0;
+  int     polling_reads = 0;
+
   function automatic void note_change();
     last_change = $realtime;
+    polling_active = 1'b0;
   endfunction
 
   function automatic void mark_event();
@@ -258,6 +269,10 @@ module dcc_top_tb;
   int      dropped_count = 0;
   int      dropped_after_fall = 0;
 
+  function automatic longint edge_ps(longint number);
+    return first_edge_ps + (number - 1) * period_ps;
+  endfunction
+
   function automatic longint edge_from(longint time_ps, output logic on_edge);
     longint offset;
     offset = time_ps - first_edge_ps;
@@ -335,6 +350,7 @@ module dcc_top_tb;
                        head.number, head.earliest - head.accept_cycle));
       end
       if (last_kind != KIND_COMPRESSED && last_kind != KIND_LOST) begin
+        compress_marks.push_back(edge_ps(head.accept_cycle - 1));
         if (head.ready_low_before < TILE_RESET_CYCLES + 1) begin
           fail($sformatf("block %0d is the first compressed one, but in_ready was low for only %0d cycles before it",
                          head.number, head.ready_low_before));
@@ -489,6 +505,9 @@ module dcc_top_tb;
       if (reset_edge == fall_edge + 3) begin
         resets_late++;
       end
+      if (reset_edge > 0) begin
+        reset_edges.push_back(edge_ps(reset_edge));
+      end
     end
 
     // OUTPUTS
@@ -531,6 +550,13 @@ module dcc_top_tb;
     end
 
     // READY HISTORY
+    if (checking && cycle > 1 && (in_ready === 1'b1) != (ready_low_run == 0)) begin
+      if (in_ready === 1'b1) begin
+        ready_rises.push_back(edge_ps(cycle - 1));
+      end else begin
+        ready_falls.push_back(edge_ps(cycle - 1));
+      end
+    end
     if (in_ready === 1'b1) begin
       if (first_ready_cycle < 0) begin
         first_ready_cycle = cycle;
@@ -620,14 +646,65 @@ module dcc_top_tb;
   logic        ring_expect_status = 1'b0;
   logic [16:0] ring_results [int];
   int          ring_done = -1;
+  logic        status_polling = 1'b0;
+  int          ring_since_reset = 0;      // ring cycles since the last one with ring_rst_n low
+  int          ring_expect_since = 0;
+  longint      ring_expect_entry_ps = 0;
 
-  function automatic void take_status(logic [7:0] status);
+  localparam int RING_PERIOD_PS = 5000;
+  localparam int RING_EDGE_PS = 3870;      // first rising edge of ring_clk
+  localparam int POLL_WAIT = 5;           // ring cycles from a MODE write to a read that reflects it
+  localparam int SETTLE_RESET = 3;        // ring cycles after a ring reset with bit 2 held at 1
+
+  // STATUS HISTORY
+  // Reads are kept with their entry cycle and judged at the end of the run against the applied mode as
+  // the ports show it. A read entering at t reflects the controller no earlier than two ring cycles and
+  // one core cycle before t, which is three ring cycles before the response leaves with the wire allowance.
+  typedef struct {
+    longint     entry_ps;
+    logic [7:0] value;
+  } status_read_t;
+
+  status_read_t status_log [$];
+  logic [7:0]   status_at [longint];
+  longint       ready_rises [$];
+  longint       ready_falls [$];
+  longint       reset_edges [$];
+  longint       compress_marks [$];
+  longint       ring_resets [$];
+  int           applied_reads = 0;
+  int           settle_reads = 0;
+  int           ring_reset_reads = 0;
+
+  function automatic void take_status(logic [7:0] status, longint entry_ps, int since_reset);
     realtime quiet;
     logic    locked_before;
+    string   written;
     quiet = $realtime - last_change;
     locked_before = compress_locked;
     last_status = status;
     status_reads++;
+    status_log.push_back('{entry_ps, status});
+    status_at[entry_ps] = status;
+
+    // The synchronizers reset to 0x01, and bit 2 is held at 1 for three cycles after a ring reset.
+    if (since_reset >= 1 && since_reset <= SETTLE_RESET) begin
+      ring_reset_reads++;
+      if (!status[2]) begin
+        fail($sformatf("STATUS %h in ring cycle %0d after a ring reset has bit 2 at 0", status, since_reset));
+      end
+      if (since_reset <= 2 && status != 8'h05) begin
+        fail($sformatf("STATUS %h in ring cycle %0d after a ring reset, expected 05", status, since_reset));
+      end
+    end
+    if (polling_active && entry_ps >= polling_from_ps && !status[2]) begin
+      polling_reads++;
+      if (status[0] != polling_bypass) begin
+        written = polling_bypass ? "bypass" : "compression";
+        fail($sformatf("STATUS %h with bit 2 at 0, %0d ring cycles after a MODE write of %s, does not show it", status,
+                       (entry_ps - polling_from_ps) / RING_PERIOD_PS + POLL_WAIT, written));
+      end
+    end
     if (!rst_n || quiet < SETTLE) begin
       return;
     end
@@ -667,7 +744,7 @@ module dcc_top_tb;
     logic [1:0]  register;
     logic [7:0]  data;
     logic [15:0] packet;
-
+    logic        settled;
 
     // OUTPUT
     if (ring_checking) begin
@@ -676,7 +753,7 @@ module dcc_top_tb;
           fail($sformatf("ring: STATUS read answered with valid %b data %h, expected %h with bits 7:4 zero", ring_out_valid,
                          ring_out_data, ring_expect_data));
         end else begin
-          take_status(ring_out_data[7:0]);
+          take_status(ring_out_data[7:0], ring_expect_entry_ps, ring_expect_since);
         end
       end else if (ring_out_valid !== ring_expect_valid || ring_out_data !== ring_expect_data) begin
         fail($sformatf("ring: output valid %b data %h, expected valid %b data %h", ring_out_valid, ring_out_data,
@@ -692,7 +769,11 @@ module dcc_top_tb;
     {hops, op, register, data} = ring_in_data;
     ring_expect_status = 1'b0;
     ring_expect_id = ring_current_id;
+    ring_since_reset = !ring_rst_n ? 0 : ring_since_reset + 1;
+    ring_expect_since = ring_since_reset;
+    ring_expect_entry_ps = now_ps() - RING_PERIOD_PS;
     if (!ring_rst_n) begin
+      ring_resets.push_back(ring_expect_entry_ps);
       ring_expect_valid = 1'b0;
       ring_expect_data = '0;
       ring_checking = 1'b1;
@@ -712,7 +793,15 @@ module dcc_top_tb;
       ring_expect_valid = 1'b1;
       ring_expect_data = make_packet(4'd0, OP_WRITE_ACK, register, data);
       if (register == REGISTER_MODE) begin
+        settled = data[0] != mode_request && pwr_cmp_good && fall_edge == -2 && $realtime - last_change >= SETTLE
+                  && (data[0] ? compress_locked : bypass_locked);
         set_mode_request(data[0]);
+        if (settled) begin
+          polling_active = 1'b1;
+          polling_bypass = data[0];
+          polling_from_ps = ring_expect_entry_ps + POLL_WAIT * RING_PERIOD_PS;
+          polling_writes++;
+        end
       end
     end else begin
       ring_expect_valid = 1'b1;
@@ -741,6 +830,10 @@ module dcc_top_tb;
         ring_in_data <= packet;
         ring_current_id = ring_sent;
         ring_sent++;
+      end else if (status_polling) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= make_packet(4'd0, OP_READ, REGISTER_STATUS, 8'(random_word()));
+        ring_current_id = -1;
       end else begin
         ring_in_valid <= 1'b0;
         ring_in_data <= 16'(random_word());
@@ -935,6 +1028,7 @@ module dcc_top_tb;
     power_rise_cycle = 0;
     wait_cycles(8);
     wait (ring_reset_left == 0 && ring_rst_n);
+    status_polling = 1'b1;
     checking = 1'b1;
     release_core_reset();
     wait_cycles(4);
@@ -988,12 +1082,115 @@ module dcc_top_tb;
             $sformatf("%s: last compressed block accepted after %0d cycles, expected %0d to %0d", what, delay, seen, seen + spread));
   endtask
 
+  // STATUS AGAINST THE PORTS
+  // COMPRESS is entered from TILE_RESET with a rise of in_ready, and left with a fall of in_ready into
+  // CMP_DRAIN or LOSS, or at a core reset edge. The rise before a compressed block's acceptance therefore
+  // starts a compress period, which ends at the next rise (BYPASS after the drain) or at a reset edge.
+  // In that period every state but COMPRESS has bit 2 at 1, and the states before it held bit 2 at 1 for
+  // 73 cycles at least, so a read with bit 2 at 0 must show 00 in bits 1 and 0. From three ring cycles
+  // after the period to the next one, a read with bit 2 at 0 must show bypass.
+  function automatic longint ring_edge_after(longint time_ps);
+    if (time_ps <= RING_EDGE_PS) begin
+      return RING_EDGE_PS;
+    end
+    return RING_EDGE_PS + (time_ps - RING_EDGE_PS + RING_PERIOD_PS - 1) / RING_PERIOD_PS * RING_PERIOD_PS;
+  endfunction
+
+  function automatic longint first_after(longint times [$], longint after);
+    foreach (times[i]) begin
+      if (times[i] > after) begin
+        return times[i];
+      end
+    end
+    return longint'(64'h7fff_ffff_ffff_ffff);
+  endfunction
+
+  // A change of bit 0 at time change, held to time hold, reaches the first synchronizer stage at the first
+  // ring edge after it when that edge is more than one core cycle later, or at the edge after that when the
+  // stage resolves late. The read entering two ring cycles after that first edge therefore falls on the
+  // change at the synchronizer output or on the cycle after it, and must have bit 2 at 1.
+  function automatic void check_settling(longint change, longint hold, string what);
+    longint sample;
+    longint entry;
+    sample = ring_edge_after(change);
+    entry = sample + 2 * RING_PERIOD_PS;
+    if (sample - change <= period_ps || hold <= entry || !status_at.exists(entry)) begin
+      return;
+    end
+    if (first_after(ring_resets, change - 2 * RING_PERIOD_PS) <= entry + RING_PERIOD_PS) begin
+      return;
+    end
+    settle_reads++;
+    if (!status_at[entry][2]) begin
+      fail($sformatf("STATUS %h entering at %0.3f ns has bit 2 at 0, two ring cycles after the first sample of the %s at %0.3f ns",
+                     status_at[entry], real'(entry) / 1000.0, what, real'(change) / 1000.0));
+    end
+  endfunction
+
+  function automatic void check_status_history();
+    longint starts [$];
+    longint start;
+    longint stop;
+    longint next_start;
+    longint bypass_from;
+    longint never;
+    never = longint'(64'h7fff_ffff_ffff_ffff);
+    foreach (compress_marks[m]) begin
+      start = -1;
+      foreach (ready_rises[i]) begin
+        if (ready_rises[i] <= compress_marks[m]) begin
+          start = ready_rises[i];
+        end
+      end
+      if (start >= 0 && (starts.size() == 0 || starts[$] != start)) begin
+        starts.push_back(start);
+      end
+    end
+    bypass_from = 0;
+    for (int i = 0; i <= starts.size(); i++) begin
+      next_start = i < starts.size() ? starts[i] : never;
+      foreach (status_log[r]) begin
+        if (status_log[r].entry_ps >= bypass_from && status_log[r].entry_ps < next_start && !status_log[r].value[2]) begin
+          applied_reads++;
+          if (!status_log[r].value[0]) begin
+            fail($sformatf("STATUS %h entering at %0.3f ns shows compression with bit 2 at 0, while the ports show bypass",
+                           status_log[r].value, real'(status_log[r].entry_ps) / 1000.0));
+          end
+        end
+      end
+      if (i == starts.size()) begin
+        break;
+      end
+      start = starts[i];
+      stop = first_after(ready_rises, first_after(ready_falls, start));
+      if (first_after(reset_edges, start) < stop) begin
+        stop = first_after(reset_edges, start);
+      end
+      foreach (status_log[r]) begin
+        if (status_log[r].entry_ps >= start && status_log[r].entry_ps < stop && !status_log[r].value[2]) begin
+          applied_reads++;
+          if (status_log[r].value[1:0] != 2'b00) begin
+            fail($sformatf("STATUS %h entering at %0.3f ns has bit 2 at 0 but not 00 in bits 1 and 0, in the compress period from %0.3f ns",
+                           status_log[r].value, real'(status_log[r].entry_ps) / 1000.0, real'(start) / 1000.0));
+          end
+        end
+      end
+      check_settling(start, stop, "entry into COMPRESS");
+      if (stop != never) begin
+        check_settling(stop, i + 1 < starts.size() ? starts[i + 1] : never, "return to BYPASS");
+      end
+      bypass_from = stop == never ? never : stop + 2 * RING_PERIOD_PS + period_ps;
+    end
+  endfunction
+
   function automatic void print_summary();
     $display("blocks accepted %0d: compressed %0d, bypassed %0d, lost %0d; ring packets %0d, STATUS reads %0d",
              accepted_count, left_count[KIND_COMPRESSED], left_count[KIND_BYPASS], left_count[KIND_LOST], ring_sent,
              status_reads);
     $display("compressed blocks by sector count 1 to 4: %0d %0d %0d %0d", sector_histogram[1], sector_histogram[2],
              sector_histogram[3], sector_histogram[4]);
+    $display("STATUS reads with bit 2 at 0 checked against the ports %0d, after MODE writes %0d (%0d writes); settling reads %0d, reads after a ring reset %0d",
+             applied_reads, polling_reads, polling_writes, settle_reads, ring_reset_reads);
     $display("core resets %0d, %0d with rst_n falling at an edge instant and %0d of these taken an edge late; %0d results presented at the reset edge, %0d blocks dropped (%0d accepted after the fall)",
              reset_count, resets_on_edge, resets_late, results_at_reset, dropped_count, dropped_after_fall);
   endfunction
@@ -1560,6 +1757,7 @@ module dcc_top_tb;
       "meetings":    test_meetings();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    check_status_history();
     print_summary();
     finish_bench();
   end
