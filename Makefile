@@ -74,9 +74,10 @@ endif
 # CONTINUOUS INTEGRATION
 # The branches are independent, so they run side by side. Mutants take longest at the top, which
 # simulates all eight tiles, so that branch starts first.
-.PHONY: ci ci-bench-top ci-bench-tile ci-coverage ci-top ci-flow ci-checks
+.PHONY: ci ci-bench-top ci-bench-tile ci-coverage ci-top ci-flow ci-checks ci-crossing
 ci: test-model
-	$(MAKE) --no-print-directory --output-sync=target -j5 ci-bench-top ci-bench-tile ci-coverage ci-flow ci-top
+	$(MAKE) --no-print-directory --output-sync=target -j6 ci-bench-top ci-bench-tile ci-coverage ci-flow ci-top \
+	  ci-crossing
 	$(MAKE) --no-print-directory ci-checks
 
 ci-bench-top:
@@ -108,6 +109,24 @@ ci-checks: place-tile
 	@if $(MAKE) --no-print-directory check-floorplan-tile TILE_CHECK_DB=build/dcc_tile/damaged.odb; then \
 	  echo "ci-checks: the floorplan check passed a damaged tile" >&2; exit 1; \
 	else echo "ci-checks: the floorplan check failed the damaged tile, as it must"; fi
+
+# Both runs of the STATUS crossing bench, the second on a node that must fail it.
+ci-crossing:
+	$(MAKE) --no-print-directory -k status-crossing status-crossing-bad
+
+# STATUS CROSSING
+# The ring node is simulated with the mode controller and late first stages in its STATUS
+# synchronizers. A copy of the node whose bit 2 comes straight from its synchronizer must fail.
+STATUS_DIR := build/verify/status_crossing
+.PHONY: status-crossing status-crossing-bad
+status-crossing:
+	verify/status_crossing/run.sh rtl/dcc_top_ring.sv $(STATUS_DIR)/node
+
+status-crossing-bad:
+	@mkdir -p $(STATUS_DIR)/unqualified_rtl
+	$(PYTHON) tests/cases/status_unqualified.py rtl/dcc_top_ring.sv $(STATUS_DIR)/unqualified_rtl/dcc_top_ring.sv
+	verify/status_crossing/run.sh --must-fail --seeds 40 $(STATUS_DIR)/unqualified_rtl/dcc_top_ring.sv \
+	  $(STATUS_DIR)/unqualified
 
 # SIGN-OFF
 # A level's run is repeated when the content of anything that it reads has changed, or when its last
