@@ -33,9 +33,11 @@ module reset_xsim_tb;
 
 `ifdef RESET_TOP
   // CORE RESET CYCLES
-  // The documents give no minimum length for rst_n. Four cycles cover the two-flop
-  // synchronizer and leave two cycles of synchronous reset.
+  // rst_n is held low for four cycles, two more than the interface asks. Its synchronizer
+  // has no clear and starts unknown, so the synchronized reset is asserted at the second
+  // edge, and in_ready is judged from then on.
   localparam int CORE_RESET_CYCLES = 4;
+  localparam int SYNC_EDGES = 2;
   localparam int RING_RESET_CYCLES = 2;
   localparam int TILES = 8;
 
@@ -117,14 +119,11 @@ module reset_xsim_tb;
       errors[i] = 0;
     end
 
-    // in_ready must fall with the asynchronous assertion, before any clock edge.
-    #(SETTLE);
-    if (in_ready !== 1'b0) note(IN_READY, "in_ready", in_ready, -CORE_RESET_CYCLES);
-    for (int cycle = 1 - CORE_RESET_CYCLES; cycle <= 0; cycle++) begin
+    for (int edges = 1; edges <= CORE_RESET_CYCLES; edges++) begin
       @(posedge clk);
-      if (cycle == 0) break;
+      if (edges == CORE_RESET_CYCLES) break;
       @(negedge clk);
-      if (in_ready !== 1'b0) note(IN_READY, "in_ready", in_ready, cycle);
+      if (edges >= SYNC_EDGES && in_ready !== 1'b0) note(IN_READY, "in_ready", in_ready, edges - CORE_RESET_CYCLES);
     end
     #(SETTLE);
     rst_n = 1'b1;
@@ -175,7 +174,7 @@ module reset_xsim_tb;
   // RESULT
   initial begin : result
     #(RING_PERIOD * (RING_RESET_CYCLES + RING_CHECK_CYCLES + 2) + PERIOD * (CORE_RESET_CYCLES + CHECK_CYCLES + 2));
-    report("in_ready", errors[IN_READY], "low in reset, known after");
+    report("in_ready", errors[IN_READY], "low from the synchronized reset, known after");
     report("out_valid", errors[OUT_VALID], "low after reset");
     report("out_data", errors[OUT_DATA], "zero after reset");
     report("out_sector_en", errors[OUT_SECTOR_EN], "zero after reset");
