@@ -1191,6 +1191,7 @@ module dcc_top_tb;
              sector_histogram[3], sector_histogram[4]);
     $display("STATUS reads with bit 2 at 0 checked against the ports %0d, after MODE writes %0d (%0d writes); settling reads %0d, reads after a ring reset %0d",
              applied_reads, polling_reads, polling_writes, settle_reads, ring_reset_reads);
+    $display("core output changes %0d, each at a rising edge of clk unless reported above", output_changes);
     $display("core resets %0d, %0d with rst_n falling at an edge instant and %0d of these taken an edge late; %0d results presented at the reset edge, %0d blocks dropped (%0d accepted after the fall)",
              reset_count, resets_on_edge, resets_late, results_at_reset, dropped_count, dropped_after_fall);
   endfunction
