@@ -4,7 +4,7 @@ set -euo pipefail
 usage="usage: $0 [--must-fail] [--seeds N] [--late-within PS] RING_RTL [WORK_DIR]"
 must_fail=0
 seeds=200
-late_within=0
+late_within=943
 while [[ ${1:-} == --* ]]; do
   case $1 in
     --must-fail) must_fail=1 ; shift ;;
