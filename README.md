@@ -110,7 +110,8 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 ## Use
 
     make ci            # the test command: model tests, bench and mutants at both levels,
-                       # the tile through global placement, early sign-off runs, floorplan check
+                       # the STATUS crossing bench, the tile through global placement,
+                       # early sign-off runs, floorplan check
     make synth         # both levels through ORFS synthesis
     make place-tile    # the tile through global placement
     make groute-top    # the top through global route on the tile's views
@@ -159,7 +160,7 @@ stopped.
 | `tb/` | top-level testbench and its description |
 | `constraints/` | SDC by level and mode, and the power intent (UPF) |
 | `flow/` | synthesis settings, place-and-route stages, scan scripts, floorplan check |
-| `verify/` | flat timing, clock levels, IR maps, clamp and UPF checks, scan shift, reset and power-off simulations, SLVT and utilization |
+| `verify/` | flat timing, clock levels, IR maps, clamp and UPF checks, scan shift, reset and power-off simulations, STATUS crossing bench, SLVT and utilization |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | run table and run records |
 | `tests/cases/` | vectors and the bad inputs that the own checks must fail on |
