@@ -10,7 +10,7 @@ dcc_tile,excepted_endpoints,0
 dcc_tile,exceptions,2
 dcc_tile,hold_slack_ns,0.001572
 dcc_tile,period_ns,0.943
-dcc_tile,power_mw,13.5447
+dcc_tile,power_mw,13.549
 dcc_tile,setup_slack_ns,0.008809
 dcc_tile,synth_cells,27783
 dcc_tile,timed_endpoints,23970
