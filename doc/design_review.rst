@@ -253,3 +253,43 @@ The changed floorplan section was reviewed in the same way, against the requirem
      - minor
      - seven rows in both
      - specification
+
+
+Fourth review
+=============
+
+The top's clock and reset crossings were worked through with concrete cases after the top had been
+laid out (run r44), against the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - ``rst_n`` falls 50 ps before the ``clk`` edge at which ``OUT_REG`` loads a block. The reset
+       synchronizer cleared asynchronously, so the core reset reached the reset registers through its
+       buffer tree with up to 943 ps of spread and no hold check. Some registers took the reset at
+       that edge and others the block, so ``out_valid`` could leave with part of ``out_data`` zeroed,
+       and ``in_ready``, ANDed with the core reset, fell in mid-cycle.
+     - serious
+     - Both edges of ``rst_n`` pass through the 2-flop synchronizer, so the core reset is a ``clk``
+       register and a timed path. The core takes its reset at the third edge after the fall, and
+       ``in_ready`` falls at the edge before.
+     - ``+test=core_reset`` (eight falls at edge instants, near them and at random phases),
+       ``+test=stress``, ``+test=meetings``, the four-state reset simulation
+   * - R13
+     - At the change from TILE_RESET to COMPRESS, bits 0 and 2 of STATUS fall on one ``clk`` edge but
+       cross through their own synchronizers. A ring edge between their arrivals, or a first stage
+       that resolves late, gave one read of 0x09: bit 2 at 0 with bypass still shown. CMP_DRAIN to
+       BYPASS, entry to COMPRESS after a loss and entry to LOSS gave the same kind of read.
+     - serious
+     - The node reads bit 2 as 1 in a ring cycle in which bit 0, 1 or 2 changes at its synchronizer
+       output, in the cycle after it and in the three cycles after a ring reset. The wire bound of the
+       crossing constraints keeps the bits of one change within two ring cycles of each other.
+     - STATUS crossing bench (late first stages), STATUS checks of ``+test=ring_reset``,
+       ``+test=mode_switch`` and ``+test=stress``
