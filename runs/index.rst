@@ -509,3 +509,16 @@ period, with placement parasitics unless a record says otherwise.
      - b2660ad
      - the ECO's ready register step (two buffers to SLVT) clears the port skew miss: clocks pass; the
        rest as in r43
+   * - `r45 <r45_top_reset_status_mend.rst>`_
+     - both
+     - tile sign-off; top routed and ECO (flow's reports, no top sign-off recorded)
+     - tile +8.809 (``signoff``); top +1.24 (after the ECO)
+     - 0 (top, after the ECO)
+     - tile +1.572 (FF); top -12.54 (FF, 39 endpoints, after the ECO)
+     - 12 (after the tree); 7 (routing stage)
+     - 4 M2 spacing at tile 4
+     - n/a
+     - fd95df0
+     - the synchronized core reset and STATUS qualifier: the tile repeats r10 and signs off with the new
+       testbench; the top meets setup and has 43 slew misses after the ECO, but misses hold inside the
+       top by 12.5 ps and leaves 4 spacing violations at tile 4

@@ -21,8 +21,18 @@ register's clock buffers (run r44). The last top, r44, reads SIGNOFF FAIL with 2
 drop meets the limit on every net (VDD 1.66%, VSS 1.80%, VDD_CMP 1.70%) and the clocks check passes,
 but setup misses by 125.5 ps on one odd group bus net that the router laid 56 um along the spine C
 band on M2, 93 pins exceed the slew limit, and one M2 spacing violation stands beside tile 6. Hold is
-met by 9.7 ps. Every own check passes on r44's final files but flat timing (setup -125.5 ps at SS on the same path, hold -3.1 ps into tile 2 with the tile at SS and the top at FF). These misses
-stand in `signoff/pending`, and the runs in `runs/`.
+met by 9.7 ps. Every own check passes on r44's final files but flat timing (setup -125.5 ps at SS
+on the same path, hold -3.1 ps into tile 2 with the tile at SS and the top at FF).
+
+Since r44 the RTL of the top has changed (fd95df0). The core reset synchronizer passes both edges of
+`rst_n`, so the core reset is a `clk` register and `in_ready` and every output change only after
+`clk` edges, and the ring node holds STATUS bit 2 high while bits 0 to 2 settle, so no read with bit 2
+at 0 mixes old and new bits. The tile is unchanged and signed off again with the new testbench (run
+r45). The top with the new RTL was routed and taken through its ECO in r45: on the flow's own reports
+it meets setup by 1.24 ps and has 43 slew misses, but misses hold inside the top by 12.5 ps and leaves
+4 M2 spacing violations at tile 4. Its `signoff` run was not recorded, so the sign-off figures above
+are for the RTL before the change. These misses stand in
+`signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
 
@@ -40,7 +50,7 @@ stand in `signoff/pending`, and the runs in `runs/`.
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone; top: SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing | r10, r42, r44 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL: routed (r45), sign-off not recorded | r10, r42, r44, r45 |
 
 ## Status
 
@@ -87,9 +97,13 @@ Since the release run r29, the top has changed in these ways (runs r31 to r44):
   them in the spine C band, and the others of the notch's west edge stand 6 um west of their pins,
   which takes them off the notch corner (run r43); the ECO stage moves the ready register's leaf
   buffer and its feed's buffer to a faster threshold voltage when the register lies within 3 ps of
-  the port skew limit (run r44).
+  the port skew limit (run r44);
+- fd95df0: both edges of `rst_n` are synchronized, `rst_n` is bounded to the synchronizer's first
+  stage alone, and the ring node qualifies STATUS bit 2; the top was routed and taken through its ECO
+  (run r45).
 
-What stays open at the top, after r44: setup on odd group bus paths whose net the router lays along
+What stays open at the top: a routed layout and sign-off on the present RTL; and, after r44 on the
+RTL before fd95df0: setup on odd group bus paths whose net the router lays along
 the spine C band on M2 (-125.5 ps in r43 and r44 through 56 um of M2 on one net); slew on driver
 buffer nets and group bus repeater nets whose routed wires, not their drivers, set the slew (93 pins;
 sized up to BUFx24f on r39's extracted top, 46 of 68 still missed; a metal ECO that repaired slew
