@@ -92,8 +92,8 @@ that layout against the present RTL in its ``rtl`` and ``equiv`` checks. The rou
 route overflowed by 7 against 53 in r43, and the extracted top meets setup where r43 missed by 125.5
 ps and has half its slew misses, but r42 and r43 showed that one flow's routes vary from run to run.
 
-.. image:: img/r45_top_placed.png
+.. image:: img/r45_top_routed.png
    :width: 600
 
-The picture is the top after repair on the global route, before the detailed route, drawn by ``make
-images-top-routed IMAGE_STAGE=route_repair`` (the placed cells, no wires).
+The picture is the routed top of this run after its ECO, drawn by ``make images-top-routed
+IMAGE_STAGE=final``.

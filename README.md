@@ -7,7 +7,7 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r43](runs/img/r43_top_routed.png)
+![Routed top level, run r45](runs/img/r45_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and it was rebuilt from an empty build folder and passed again (runs r12, r14, r28, r29,
