@@ -6,8 +6,9 @@ both edges of ``rst_n`` pass through the core reset synchronizer and the ring no
 while bits 0 to 2 settle. The tile ran at ``THREADS=8`` (``make views-tile final-tile``), its sign-off
 with the new testbench (``signoff run --record signoff/dcc_tile.toml -j 3``), and the top at
 ``THREADS=12`` and ``ALLOW_CONGESTION=1`` (``make final-top``). The flow is r43's and r44's. The
-top's ``signoff`` run started too late to be recorded here, so the top's figures below are the flow's
-own reports on the extracted top after the ECO.
+top's ``signoff`` run (``signoff run --record signoff/dcc_top.toml -j 12``) started after the final
+stage, and the checks it had finished when this record was written are given below. The own checks were
+not run on this top.
 
 Synthesis
 ---------
@@ -86,9 +87,22 @@ The core reset is now a timed ``clk`` path from ``u_sync_reset.sync_rst_n`` at t
 reset register. After repair on the global route it is not among the worst setup paths, whose
 endpoints are ``scan_out`` and ``out_*`` ports at +38.6 ps and above.
 
-Not recorded: the top's ``signoff`` run and the own checks on the new top. The
-figures of the last signed-off top, r44, are for the RTL before fd95df0, and ``signoff`` would judge
-that layout against the present RTL in its ``rtl`` and ``equiv`` checks. The routing stage's global
+``signoff`` on the top, checks finished when this record was written:
+
+- passed: crossings (8 of 8, with ``rst_n`` through the new synchronizer under the reset scheme),
+  equiv, rtl, bench (15 of 15), gatesim (22 of 22), coverage, power, placement, grid, structure,
+  design, size, macros, corners, parasitics, lock;
+- slack: open. Setup passes. Hold misses by 12.5 ps at FF in every mode (0.16 ps at TT), 39
+  endpoints, from ``u_input.in_reg[641]`` to ``u_input.beat_hold[129]``;
+- electrical: open, 43 pins over the slew limit at SS (26 at TT, 23 at FF), worst 511.3 ps at
+  ``group_bus_252_column1/A``;
+- routing: open, the 4 M2 spacing violations at tile 4.
+
+drc, lvs, ir and the remaining checks had not finished, and the run's verdict is not recorded. The
+own checks (flat timing, clamps, UPF, power-off, reset and scan shift simulations, SLVT share,
+utilization) were not run on this top.
+
+The routing stage's global
 route overflowed by 7 against 53 in r43, and the extracted top meets setup where r43 missed by 125.5
 ps and has half its slew misses, but r42 and r43 showed that one flow's routes vary from run to run.
 

@@ -28,10 +28,10 @@ Since r44 the RTL of the top has changed (fd95df0). The core reset synchronizer 
 `rst_n`, so the core reset is a `clk` register and `in_ready` and every output change only after
 `clk` edges, and the ring node holds STATUS bit 2 high while bits 0 to 2 settle, so no read with bit 2
 at 0 mixes old and new bits. The tile is unchanged and signed off again with the new testbench (run
-r45). The top with the new RTL was routed and taken through its ECO in r45: on the flow's own reports
-it meets setup by 1.24 ps and has 43 slew misses, but misses hold inside the top by 12.5 ps and leaves
-4 M2 spacing violations at tile 4. Its `signoff` run was not recorded, so the sign-off figures above
-are for the RTL before the change. These misses stand in
+r45). The top with the new RTL was routed and taken through its ECO in r45. Its `signoff` run
+passes crossings, equivalence, the bench and gate-level simulation, and setup, but misses hold inside
+the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; its drc, lvs
+and ir checks and the own checks had not finished when r45 was recorded. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -50,7 +50,7 @@ are for the RTL before the change. These misses stand in
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL: routed (r45), sign-off not recorded | r10, r42, r44, r45 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): slack (hold), electrical and routing open, verdict not recorded | r10, r42, r44, r45 |
 
 ## Status
 
