@@ -90,17 +90,21 @@ endpoints are ``scan_out`` and ``out_*`` ports at +38.6 ps and above.
 ``signoff`` on the top, checks finished when this record was written:
 
 - passed: crossings (8 of 8, with ``rst_n`` through the new synchronizer under the reset scheme),
-  equiv, rtl, bench (15 of 15), gatesim (22 of 22), coverage, power, placement, grid, structure,
-  design, size, macros, corners, parasitics, lock;
+  equiv, rtl, bench (15 of 15), gatesim (22 of 22), mutants, coverage, clocks, ir, lvs, power, sdc,
+  constrained, exceptions, placement, grid, structure, design, size, macros, corners, parasitics and
+  lock;
 - slack: open. Setup passes. Hold misses by 12.5 ps at FF in every mode (0.16 ps at TT), 39
   endpoints, from ``u_input.in_reg[641]`` to ``u_input.beat_hold[129]``;
 - electrical: open, 43 pins over the slew limit at SS (26 at TT, 23 at FF), worst 511.3 ps at
   ``group_bus_252_column1/A``;
 - routing: open, the 4 M2 spacing violations at tile 4.
 
-drc, lvs, ir and the remaining checks had not finished, and the run's verdict is not recorded. The
-own checks (flat timing, clamps, UPF, power-off, reset and scan shift simulations, SLVT share,
-utilization) were not run on this top.
+drc had not finished, so the run's verdict is not recorded. The own checks ran on this run's final
+files (``make -k -j4 own-checks``) and all pass: the clamp check, the UPF check, the power-off
+simulation, the reset simulations of both levels (the top's with the new ``in_ready`` expectation),
+the scan shift simulations of both levels (21 chains at the top, ``clk`` chains of 790 to 793 flops),
+the SLVT share and the utilization check. Flat timing, the clock level script and the IR maps were
+not run.
 
 The routing stage's global
 route overflowed by 7 against 53 in r43, and the extracted top meets setup where r43 missed by 125.5

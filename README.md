@@ -30,8 +30,9 @@ Since r44 the RTL of the top has changed (fd95df0). The core reset synchronizer 
 at 0 mixes old and new bits. The tile is unchanged and signed off again with the new testbench (run
 r45). The top with the new RTL was routed and taken through its ECO in r45. Its `signoff` run
 passes crossings, equivalence, the bench and gate-level simulation, and setup, but misses hold inside
-the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; its drc, lvs
-and ir checks and the own checks had not finished when r45 was recorded. These misses stand in
+the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; every other
+check that had finished passes (drc had not), and so do the own checks but the timing scripts, which
+were not run. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
