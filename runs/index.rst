@@ -511,7 +511,7 @@ period, with placement parasitics unless a record says otherwise.
        rest as in r43
    * - `r45 <r45_top_reset_status_mend.rst>`_
      - both
-     - tile sign-off; top routed and ECO (flow's reports, no top sign-off recorded)
+     - sign-off (top SIGNOFF OPEN, 26 checks pass)
      - tile +8.809 (``signoff``); top +1.24 (after the ECO)
      - 0 (top, after the ECO)
      - tile +1.572 (FF); top -12.54 (FF, 39 endpoints, after the ECO)

@@ -7,7 +7,8 @@ while bits 0 to 2 settle. The tile ran at ``THREADS=8`` (``make views-tile final
 with the new testbench (``signoff run --record signoff/dcc_tile.toml -j 3``), and the top at
 ``THREADS=12`` and ``ALLOW_CONGESTION=1`` (``make final-top``). The flow is r43's and r44's. The
 top's ``signoff`` run (``signoff run --record signoff/dcc_top.toml -j 12``) started after the final
-stage, and the checks it had finished when this record was written are given below. The own checks were
+stage, and read SIGNOFF OPEN:
+26 checks passed, and routing, slack and electrical are open on the pending list. The own checks were
 not run on this top.
 
 Synthesis
@@ -87,11 +88,11 @@ The core reset is now a timed ``clk`` path from ``u_sync_reset.sync_rst_n`` at t
 reset register. After repair on the global route it is not among the worst setup paths, whose
 endpoints are ``scan_out`` and ``out_*`` ports at +38.6 ps and above.
 
-``signoff`` on the top, checks finished when this record was written:
+``signoff`` on the top read SIGNOFF OPEN:
 
 - passed: crossings (8 of 8, with ``rst_n`` through the new synchronizer under the reset scheme),
   equiv, rtl, bench (15 of 15), gatesim (22 of 22), mutants, coverage, clocks, ir, lvs, power, sdc,
-  constrained, exceptions, placement, grid, structure, design, size, macros, corners, parasitics and
+  constrained, exceptions, drc (41 minutes), placement, grid, structure, design, size, macros, corners, parasitics and
   lock;
 - slack: open. Setup passes. Hold misses by 12.5 ps at FF in every mode (0.16 ps at TT), 39
   endpoints, from ``u_input.in_reg[641]`` to ``u_input.beat_hold[129]``;
@@ -99,12 +100,12 @@ endpoints are ``scan_out`` and ``out_*`` ports at +38.6 ps and above.
   ``group_bus_252_column1/A``;
 - routing: open, the 4 M2 spacing violations at tile 4.
 
-drc had not finished, so the run's verdict is not recorded. The own checks ran on this run's final
+The own checks ran on this run's final
 files (``make -k -j4 own-checks``) and all pass: the clamp check, the UPF check, the power-off
 simulation, the reset simulations of both levels (the top's with the new ``in_ready`` expectation),
 the scan shift simulations of both levels (21 chains at the top, ``clk`` chains of 790 to 793 flops),
-the SLVT share and the utilization check. Flat timing, the clock level script and the IR maps were
-not run.
+the SLVT share and the utilization check. Flat timing and the clock level script had not ended when
+this record was written, and the IR maps were not run.
 
 The routing stage's global
 route overflowed by 7 against 53 in r43, and the extracted top meets setup where r43 missed by 125.5

@@ -30,9 +30,9 @@ Since r44 the RTL of the top has changed (fd95df0). The core reset synchronizer 
 at 0 mixes old and new bits. The tile is unchanged and signed off again with the new testbench (run
 r45). The top with the new RTL was routed and taken through its ECO in r45. Its `signoff` run
 passes crossings, equivalence, the bench and gate-level simulation, and setup, but misses hold inside
-the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; every other
-check that had finished passes (drc had not), and so do the own checks but the timing scripts, which
-were not run. These misses stand in
+the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; it reads
+SIGNOFF OPEN with 26 checks passed, and the own checks pass but the timing scripts, which were not
+finished. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -51,7 +51,7 @@ were not run. These misses stand in
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): slack (hold), electrical and routing open, verdict not recorded | r10, r42, r44, r45 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open | r10, r42, r44, r45 |
 
 ## Status
 
