@@ -246,6 +246,74 @@ foreach layer {M2 M3 M5} {
     [lindex $notch_box 1] [lindex $notch_box 0] [lindex $notch_box 3]
 }
 
+# M2 LINE ENDS AT THE TILES' SIDE EDGES
+# The tile's abstract leaves a margin of 0.432 um inside its outline free on M2 and M3 at both side
+# edges, and the detailed router runs M3 wires along it. A via from such a wire to M2 ends the M2 line
+# half the via's M2 width beyond the M3 track, and on the track nearest the west obstruction that end
+# lies 13 nm from it, under the 18 nm spacing; the router then could not mend it: 4 such violations
+# at tile 4's west edge after 40 iterations in run r45, 2 in r42, and 1 at tile 6's west edge in r43
+# and r44. At each side edge where an M3 track's via would end M2 within the line-end spacing of the
+# obstruction, an M2 obstruction is drawn from 5 nm inside that line end to the tile's obstruction,
+# so that a via on that track would overlap it, and the next track's line end keeps the full
+# spacing. The east edges lie on a phase of the track grid that needs none.
+set m2 [[ord::get_db_tech] findLayer M2]
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+set m3_tracks [$m3_grid getGridX]
+set m3_pitch [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]
+set via23 [[ord::get_db_tech] findVia VIA23]
+set via_m2_half {}
+foreach box [$via23 getBoxes] {
+  if {[$box getTechLayer] eq $m2} {
+    set via_m2_half [expr {[$box xMax]}]
+  }
+}
+if {$via_m2_half eq "" || $via_m2_half <= 0} {
+  error "floorplan: no M2 shape in VIA23"
+}
+set line_end_spacing [dbu 0.031]
+if {$m3_pitch - $line_end_spacing < 2} {
+  error "floorplan: the M3 pitch leaves no room for the M2 line-end strip"
+}
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "floorplan: [$inst getName] is [$inst getOrient], and the side-edge strips assume R0 or MX"
+  }
+  set obstruction_x1 {}
+  set obstruction_x2 {}
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] eq $m2} {
+      lappend obstruction_x1 [$obstruction xMin]
+      lappend obstruction_x2 [$obstruction xMax]
+    }
+  }
+  if {![llength $obstruction_x1]} {
+    error "floorplan: [$inst getName] has no M2 obstruction"
+  }
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] + [tcl::mathfunc::min {*}$obstruction_x1]}]
+  set east [expr {[$box xMin] + [tcl::mathfunc::max {*}$obstruction_x2]}]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  foreach track $m3_tracks {
+    # A line that ends eastward at the west obstruction, and one that ends westward at the east one.
+    set end [expr {$track + $via_m2_half}]
+    if {$end > $west - $line_end_spacing && $end <= $west} {
+      odb::dbObstruction_create $block $m2 [expr {$end - [dbu 0.005]}] $y1 $west $y2
+      incr strips
+    }
+    set end [expr {$track - $via_m2_half}]
+    if {$end >= $east && $end < $east + $line_end_spacing} {
+      odb::dbObstruction_create $block $m2 $east $y1 [expr {$end + [dbu 0.005]}] $y2
+      incr strips
+    }
+  }
+}
+puts "FLOORPLAN: $strips M2 strips at the tiles' side edges"
+
 # WELL TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
