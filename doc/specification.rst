@@ -606,7 +606,12 @@ worst slews of run r40 (677 ps); the select trees keep their groups, which are a
 Block input pins sit on both notch edges with bits ``k`` and ``k + 512`` on the same edge. A 0.1 um
 strip along the notch's west edge keeps M2, M3 and M5 off it, because the detailed router put via
 enclosures on M2 within 13 nm of the notch obstruction at those pins' ends and could not mend them
-(runs r31 and r33). Output
+(runs r31 and r33). The tile's abstract leaves a 0.432 um margin free of obstructions inside its
+outline at both side edges, and the router ran M3 wires along it with vias down to M2 whose line
+ends came within 13 nm of the tile's obstruction at the west edges (runs r42 to r46), so the
+floorplan closes these margins on M2 and M3. At the west edges the closure starts 18 nm outside
+the outline, since a via on the M3 track just outside would otherwise end its M2 line 13 nm from
+it. Output
 pins sit on the south edge under column 0 and the west 60% of column 1, bits ``k`` and ``k + 512``
 side by side, in the order of the tile's result pins. Ring, test and power-control pins sit on the
 north edge next to the control strip, and ``clk`` and ``rst_n`` enter at the notch corner.

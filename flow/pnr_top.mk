@@ -117,9 +117,10 @@ correlate-rc-top:
 # METAL ECO
 # Routing violations, and slew misses that extraction shows, are mended on the routed database: new
 # and resized cells are legalized with the rest locked, and only their nets and the marked nets are
-# routed again (route_eco.tcl). The extraction runs in a session of its own. TOP_METAL_ECO_REPAIR=slew
-# repairs slew, capacitance and fanout alone and leaves setup and hold to the threshold voltage ECO.
-TOP_METAL_ECO_REPAIR ?= all
+# routed again (route_eco.tcl). The extraction runs in a session of its own. TOP_METAL_ECO_REPAIR lists
+# the repairs from slew (slew, capacitance and fanout), setup and hold; TOP_METAL_ECO_REPAIR=slew leaves
+# setup and hold to the threshold voltage ECO.
+TOP_METAL_ECO_REPAIR ?= slew setup hold
 route-eco-top: $(TOP)/route_eco.odb
 $(TOP)/route_eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)/top/extract.tcl \
   $(PNR)/top/route_eco.tcl FORCE
@@ -127,7 +128,7 @@ $(TOP)/route_eco.hash: $(TOP)/route.odb $(TOP_CONSTRAINTS) $(TOP_CORNERS) $(PNR)
 	  -t "repair=$(TOP_METAL_ECO_REPAIR)" $(filter-out FORCE,$^)
 $(TOP)/route_eco.odb: $(TOP)/route_eco.hash
 	$(call openroad_stage,EXTRACT_DB=$(TOP)/route.odb EXTRACT_SPEF=$(TOP)/route_eco_in.spef $(TOP_ENV),$(PNR)/top/extract.tcl,$(TOP)/logs/route_eco_extract.log)
-	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ECO_REPAIR=$(TOP_METAL_ECO_REPAIR) $(TOP_ENV),$(PNR)/top/route_eco.tcl,$(TOP)/logs/route_eco.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ECO_REPAIR='$(TOP_METAL_ECO_REPAIR)' $(TOP_ENV),$(PNR)/top/route_eco.tcl,$(TOP)/logs/route_eco.log)
 
 # THRESHOLD VOLTAGE ECO
 # Slew and setup misses are mended by threshold voltage swaps, which move no wire, on the routed

@@ -522,3 +522,16 @@ period, with placement parasitics unless a record says otherwise.
      - the synchronized core reset and STATUS qualifier: the tile repeats r10 and signs off with the new
        testbench; the top meets setup and has 43 slew misses after the ECO, but misses hold inside the
        top by 12.5 ps and leaves 4 spacing violations at tile 4
+   * - `r46 <r46_top_tile_edge_strip.rst>`_
+     - top
+     - detailed route; threshold voltage ECO on a copy
+     - +2.07 (after the ECO, flow's report)
+     - not recorded
+     - +12.98 (FF, after the ECO)
+     - 10 (after the tree); 8 (routing stage)
+     - 4 M2 (spacing and short) at tiles 2 and 6
+     - n/a
+     - 5b61064
+     - strips at the west line ends do not keep the router off them; r45's hold miss traced to a clock
+       net that the routing stage's global route detoured; a metal ECO trial on r45 stopped with
+       DRT-1231

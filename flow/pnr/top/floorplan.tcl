@@ -246,73 +246,72 @@ foreach layer {M2 M3 M5} {
     [lindex $notch_box 1] [lindex $notch_box 0] [lindex $notch_box 3]
 }
 
-# M2 LINE ENDS AT THE TILES' SIDE EDGES
+# TILE SIDE MARGINS
 # The tile's abstract leaves a margin of 0.432 um inside its outline free on M2 and M3 at both side
-# edges, and the detailed router runs M3 wires along it. A via from such a wire to M2 ends the M2 line
+# edges, and the detailed router ran M3 wires along it. A via from such a wire to M2 ends the M2 line
 # half the via's M2 width beyond the M3 track, and on the track nearest the west obstruction that end
-# lies 13 nm from it, under the 18 nm spacing; the router then could not mend it: 4 such violations
-# at tile 4's west edge after 40 iterations in run r45, 2 in r42, and 1 at tile 6's west edge in r43
-# and r44. At each side edge where an M3 track's via would end M2 within the line-end spacing of the
-# obstruction, an M2 obstruction is drawn from 5 nm inside that line end to the tile's obstruction,
-# so that a via on that track would overlap it, and the next track's line end keeps the full
-# spacing. The east edges lie on a phase of the track grid that needs none.
+# lies 13 nm from it, under the 18 nm spacing, which the router then could not mend: 4 such
+# violations at tile 4's west edge after 40 iterations in run r45, 2 in r42, and 1 at tile 6's in r43
+# and r44. A strip over the 5 nm from that line end to the obstruction did not keep it out: run r46
+# left the same line ends at tiles 2 and 6, each now a short with the strip as well. The margins are
+# therefore closed on M2 and M3. Where a via on the M3 track just outside a margin would end its M2
+# line within the line-end spacing of the margin's outer edge, that edge moves out to 5 nm inside the
+# line end, so that such a via would overlap it and the next track's line end keeps the full spacing.
 set m2 [[ord::get_db_tech] findLayer M2]
-set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
-set m3_tracks [$m3_grid getGridX]
-set m3_pitch [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_tracks [[$block findTrackGrid $m3] getGridX]
 set via23 [[ord::get_db_tech] findVia VIA23]
 set via_m2_half {}
 foreach box [$via23 getBoxes] {
   if {[$box getTechLayer] eq $m2} {
-    set via_m2_half [expr {[$box xMax]}]
+    set via_m2_half [$box xMax]
   }
 }
 if {$via_m2_half eq "" || $via_m2_half <= 0} {
   error "floorplan: no M2 shape in VIA23"
 }
 set line_end_spacing [dbu 0.031]
-if {$m3_pitch - $line_end_spacing < 2} {
-  error "floorplan: the M3 pitch leaves no room for the M2 line-end strip"
-}
 set strips 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   if {[$inst getOrient] ni {R0 MX}} {
-    error "floorplan: [$inst getName] is [$inst getOrient], and the side-edge strips assume R0 or MX"
-  }
-  set obstruction_x1 {}
-  set obstruction_x2 {}
-  foreach obstruction [[$inst getMaster] getObstructions] {
-    if {[$obstruction getTechLayer] eq $m2} {
-      lappend obstruction_x1 [$obstruction xMin]
-      lappend obstruction_x2 [$obstruction xMax]
-    }
-  }
-  if {![llength $obstruction_x1]} {
-    error "floorplan: [$inst getName] has no M2 obstruction"
+    error "floorplan: [$inst getName] is [$inst getOrient], and the side margins assume R0 or MX"
   }
   set box [$inst getBBox]
-  set west [expr {[$box xMin] + [tcl::mathfunc::min {*}$obstruction_x1]}]
-  set east [expr {[$box xMin] + [tcl::mathfunc::max {*}$obstruction_x2]}]
-  set y1 [$box yMin]
-  set y2 [$box yMax]
+  set west [$box xMin]
+  set east [$box xMax]
   foreach track $m3_tracks {
-    # A line that ends eastward at the west obstruction, and one that ends westward at the east one.
     set end [expr {$track + $via_m2_half}]
-    if {$end > $west - $line_end_spacing && $end <= $west} {
-      odb::dbObstruction_create $block $m2 [expr {$end - [dbu 0.005]}] $y1 $west $y2
-      incr strips
+    if {$end > [$box xMin] - $line_end_spacing && $end <= [$box xMin]} {
+      set west [expr {min($west, $end - [dbu 0.005])}]
     }
     set end [expr {$track - $via_m2_half}]
-    if {$end >= $east && $end < $east + $line_end_spacing} {
-      odb::dbObstruction_create $block $m2 $east $y1 [expr {$end + [dbu 0.005]}] $y2
-      incr strips
+    if {$end >= [$box xMax] && $end < [$box xMax] + $line_end_spacing} {
+      set east [expr {max($east, $end + [dbu 0.005])}]
     }
   }
+  foreach layer [list $m2 $m3] {
+    set inner_west {}
+    set inner_east {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] eq $layer} {
+        lappend inner_west [expr {[$box xMin] + [$obstruction xMin]}]
+        lappend inner_east [expr {[$box xMin] + [$obstruction xMax]}]
+      }
+    }
+    if {![llength $inner_west]} {
+      error "floorplan: [$inst getName] has no [$layer getName] obstruction"
+    }
+    odb::dbObstruction_create $block $layer $west [$box yMin] [tcl::mathfunc::min {*}$inner_west] [$box yMax]
+    odb::dbObstruction_create $block $layer [tcl::mathfunc::max {*}$inner_east] [$box yMin] $east [$box yMax]
+    incr strips 2
+  }
+  puts [format "FLOORPLAN: %s side margins closed on M2 and M3 from %.3f and to %.3f um" [$inst getName] \
+    [ord::dbu_to_microns $west] [ord::dbu_to_microns $east]]
 }
-puts "FLOORPLAN: $strips M2 strips at the tiles' side edges"
+puts "FLOORPLAN: $strips margin strips at the tiles' side edges"
 
 # WELL TAPS
 tapcell -distance 25 \

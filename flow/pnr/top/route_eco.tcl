@@ -93,18 +93,22 @@ top_routing_layers
 set tile_master [[ord::get_db] findMaster dcc_tile]
 $tile_master setType PAD
 global_route -start_incremental
-repair_design -verbose
-# Setup is repaired by sizing and buffering only. The threshold voltage moves stopped with EST-0104 on
-# extracted parasitics, and the next stage swaps threshold voltages on its own. ROUTE_ECO_REPAIR=slew
-# leaves setup and hold to that stage and repairs slew, capacitance and fanout alone, which keeps the
-# set of nets to route again small.
-set eco_repair [expr {[info exists ::env(ROUTE_ECO_REPAIR)] ? $::env(ROUTE_ECO_REPAIR) : "all"}]
-if {$eco_repair ni {all slew}} {
-  error "ROUTE ECO: ROUTE_ECO_REPAIR is $eco_repair, not all or slew"
+# ROUTE_ECO_REPAIR lists the repairs, from slew (slew, capacitance and fanout), setup and hold; the
+# threshold voltage stage after this one swaps cells for setup and slew on its own. Setup is repaired by
+# sizing and buffering only, since the threshold voltage moves stopped with EST-0104 on extracted
+# parasitics.
+set eco_repair [expr {[info exists ::env(ROUTE_ECO_REPAIR)] ? $::env(ROUTE_ECO_REPAIR) : "slew setup hold"}]
+if {![llength $eco_repair] || [llength [lmap repair $eco_repair {expr {$repair in {slew setup hold} ? [continue] : $repair}}]]} {
+  error "ROUTE ECO: ROUTE_ECO_REPAIR is '$eco_repair', not a list from slew, setup and hold"
 }
-if {$eco_repair eq "all"} {
+if {"slew" in $eco_repair} {
+  repair_design -verbose
+}
+if {"setup" in $eco_repair} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_vt_swap \
     -skip_crit_vt_swap -verbose
+}
+if {"hold" in $eco_repair} {
   hold_block_inputs 1
   repair_hold 5
   hold_block_inputs 0
@@ -114,16 +118,31 @@ report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only the new and resized cells move.
+# These keep one site free on each side. On r45's routed top, a trial of this stage without that left
+# the scan enable pin of an input register, on a net that it had not touched, with no access point
+# (DRT-1231), and the detailed router stopped after its first iteration, 70 minutes in. A new or
+# resized cell that abuts a locked one changes that cell's pin access, which is the likely cause; the
+# trial did not show which cell stood beside the register.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+    lappend moving $inst
   }
 }
+# set_placement_padding -instances takes timing names, so the database cells are padded directly.
+foreach inst $moving {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $moving {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

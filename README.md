@@ -137,9 +137,9 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
                        # route (a session of its own) and detailed route
     make correlate-rc-top RC_RUN=<run>   # fit the top's layer resistance and capacitance
                        # (flow/pnr/top/layer_rc.tcl) to a routed top's extracted wires
-    make route-eco-top # metal ECO on the routed top: slew and setup repair on the extracted
+    make route-eco-top # metal ECO on the routed top: slew, setup and hold repair on the extracted
                        # parasitics, and the marked and changed nets routed again (not yet in use;
-                       # TOP_METAL_ECO_REPAIR=slew repairs slew alone, run r41)
+                       # TOP_METAL_ECO_REPAIR lists the repairs, runs r41 and r46)
     make eco-top       # threshold voltage swaps on the routed top for slew and setup
                        # (on the metal ECO's database with TOP_METAL_ECO=1)
     make final-top     # the top through its ECO and GDS
@@ -156,14 +156,14 @@ detailed router's last iteration. The top runs r33, r34 and r37 ran all 40, in 5
 r36 routed clean after 13 iterations, in about 60 minutes.
 
 The metal ECO stage (`flow/pnr/top/route_eco.tcl`) is left out of `make final-top` and `make
-signoff` unless `TOP_METAL_ECO=1` is given. On the routed tile, as a trial of the script, its
-detailed route stopped with DRT-1231 (a pin with no access point) on nets that the stage had not
-touched, once in each of its first two rounds, each round rerouting the named net. The third round
-ran, and after 10 iterations left 959 violations, most on the nets of the seven buffers that the
-stage had added and on the supply nets, where the tile's own route was clean. The cause is not yet
-found. On r30's routed top the stage changed 783 cells and rerouted 1,202 nets, and its detailed
-route reported 21,108 violations at 90% of its first iteration, after 26 minutes, so that trial was
-stopped.
+signoff` unless `TOP_METAL_ECO=1` is given; `TOP_METAL_ECO_REPAIR` lists its repairs (slew, setup
+and hold, all three by default). In its trials, on the routed tile its detailed
+route stopped with DRT-1231 (a pin with no access point) on nets that it had not touched and then
+left 959 violations; on r30's routed top it changed 783 cells and read 21,108 violations at 90% of
+its first iteration and was stopped; on r41's it repaired slew alone, routed, and left 81 pins over the limit after the
+threshold voltage ECO, where r41 left 75; and on r45's (slew and hold, run r46) it stopped with
+DRT-1231 after its first iteration, 70 minutes in at 3 threads. It now keeps a free site on each
+side of every cell that it adds or resizes; that has not been run.
 
 ## Layout of the repository
 
