@@ -535,3 +535,15 @@ period, with placement parasitics unless a record says otherwise.
      - strips at the west line ends do not keep the router off them; r45's hold miss traced to a clock
        net that the routing stage's global route detoured; a metal ECO trial on r45 stopped with
        DRT-1231
+   * - `r47 <r47_top_tile_margins_closed.rst>`_
+     - top
+     - final and GDS; ``signoff`` not ended at recording
+     - +9.56 (after the ECO, flow's report)
+     - not recorded
+     - +14.71 (FF, after the ECO, flow's report)
+     - 15 (after the tree); 19 (routing stage)
+     - 0
+     - n/a
+     - 40e6aab
+     - the closed side margins route the top clean; setup and hold met on the flow's report; 70 slew
+       misses

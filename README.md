@@ -7,7 +7,7 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r45](runs/img/r45_top_routed.png)
+![Routed top level, run r47](runs/img/r47_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and it was rebuilt from an empty build folder and passed again (runs r12, r14, r28, r29,
@@ -32,7 +32,11 @@ r45). The top with the new RTL was routed and taken through its ECO in r45. Its 
 passes crossings, equivalence, the bench and gate-level simulation, and setup, but misses hold inside
 the top by 12.5 ps at FF and leaves 43 slew misses and 4 M2 spacing violations at tile 4; it reads
 SIGNOFF OPEN with 26 checks passed, and the own checks pass but the timing scripts, which were not
-finished. These misses stand in
+finished. r45's spacing violations came from vias on M3 wires that the router ran inside the tiles'
+side margins, which the tiles' abstract leaves free; the floorplan now closes those margins on M2
+and M3 (runs r46 and r47). r47's top routes clean and, on the flow's own report after its ECO, meets
+setup by 9.56 ps at SS and hold by 14.71 ps at FF, with 70 pins over the slew limit; its `signoff`
+run had not ended when this was written. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -41,7 +45,7 @@ finished. These misses stand in
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -125.5 ps setup (SS), +9.7 ps hold (FF) after extraction and the ECO (r41 +0.17 and +6.9 ps, r42 -2.35 and -11.0 ps); flat across both levels -125.5 ps setup at SS, boundary paths into tiles 1 and 3 -104.6 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41, r42, r44 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -125.5 ps setup (SS), +9.7 ps hold (FF) after extraction and the ECO (r41 +0.17 and +6.9 ps, r42 -2.35 and -11.0 ps); top on the present RTL r47 +9.56 ps setup, +14.71 ps hold (flow's report after the ECO); flat across both levels -125.5 ps setup at SS, boundary paths into tiles 1 and 3 -104.6 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41, r42, r44, r47 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
@@ -51,7 +55,7 @@ finished. These misses stand in
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open | r10, r42, r44, r45 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47 (routed clean, 70 slew misses on the flow's report): run not ended at landing | r10, r42, r44, r45, r47 |
 
 ## Status
 
@@ -102,19 +106,22 @@ Since the release run r29, the top has changed in these ways (runs r31 to r44):
 - fd95df0: both edges of `rst_n` are synchronized, `rst_n` is bounded to the synchronizer's first
   stage alone, and the ring node qualifies STATUS bit 2; the top was routed and taken through its ECO
   (run r45).
+- 40e6aab: the floorplan closes the tiles' side margins on M2 and M3, from 18 nm outside the west
+  edges (run r47, after r46's narrower strips at the west line ends left the same violations).
 
-What stays open at the top: a routed layout and sign-off on the present RTL; and, after r44 on the
-RTL before fd95df0: setup on odd group bus paths whose net the router lays along
-the spine C band on M2 (-125.5 ps in r43 and r44 through 56 um of M2 on one net); slew on driver
-buffer nets and group bus repeater nets whose routed wires, not their drivers, set the slew (93 pins;
-sized up to BUFx24f on r39's extracted top, 46 of 68 still missed; a metal ECO that repaired slew
-alone on r41's routed database left 81 pins over, where r41 has 75); one M2 spacing violation where
-block input wires run down the channel beside tile 6; and flat timing, which misses setup into tiles
-1 and 3 on the same path and finds the tiles' registers clocked 516 to 597 ps after the port, most of
-the spread from the ECO's clock skew moves. Setup and hold move by tens of ps from one run to the next,
-even between two runs of one flow (setup r36 +0.014 ps, r37 -40.4 ps, r40 -24.9 ps, r41 +0.17 ps, r42
--2.35 ps and hold -11.0 ps, r44 -125.5 ps). The clamp check, the UPF check, power-off, reset and scan
-shift simulations, the SLVT share and the utilization check pass on r44's final files.
+What stays open at the top: sign-off on the present RTL (r47's `signoff` run had not ended when
+this was written); slew on driver buffer nets, output stage gate inputs and group bus repeater nets
+whose routed wires, up to three times their bounding box, set the slew, not their drivers (70 pins
+in r47 on the flow's report, 43 in r45; sized up to BUFx24f on r39's extracted top, 46 of 68 still
+missed; a metal ECO that repaired slew alone on r41's routed database left 81 pins over, where r41
+has 75); and flat timing, last run on r44 on the RTL before fd95df0, which missed setup into tiles 1
+and 3 and found the tiles' registers clocked 516 to 597 ps after the port. Setup and hold move by
+tens of ps from one run to the next, even between two runs of one flow (setup r36 +0.014 ps, r37
+-40.4 ps, r41 +0.17 ps, r42 -2.35 ps and hold -11.0 ps, r44 -125.5 ps, r45 hold -12.5 ps, r47
++9.56 ps), because the routing stage routes every net globally again after repair on its own
+detours (in r45 a clock net that the repair stage saw at 20 um took an 85 um detour there, which
+made r45's hold miss; run r46). The own checks were last run on r45's final files, where all but the timing
+scripts passed.
 
 ## Tools
 
