@@ -9,6 +9,13 @@ end its M2 line within the line-end spacing. The RTL and every other stage are r
 ``signoff`` run (``signoff run --record signoff/dcc_top.toml -j 14``) started after the final stage
 and had not ended when this record was written; the own checks were not run on this top.
 
+The checks of that run that had ended when this was written: slack passed (45 of 45 items, setup
+and hold at every corner and mode), routing passed (6 of 6), clocks (24 of 24), ir (3 of 3),
+crossings (8 of 8), equiv, rtl, bench (15 of 15), gatesim (22 of 22), coverage, sdc, constrained,
+exceptions, power, parasitics, corners, macros, grid, structure, design, size, placement and lock
+passed, and electrical is open on its pending row: 70 pins over the slew limit at SS, 47 at TT and
+36 at FF in each mode, worst ``_08976_/A2`` 542.1 ps at SS. Mutants, drc and lvs had not ended.
+
 .. list-table::
    :header-rows: 1
 
