@@ -37,8 +37,8 @@ side margins, which the tiles' abstract leaves free; the floorplan now closes th
 and M3 (runs r46 and r47). r47's top routes clean and, on the flow's own report after its ECO, meets
 setup by 9.56 ps at SS and hold by 14.71 ps at FF, with 70 pins over the slew limit. Its `signoff`
 run had not ended when this was written; of its checks, slack, routing, clocks, ir, crossings,
-equiv, bench and gatesim had passed, electrical was open on the slew misses, and mutants, drc and
-lvs had not ended. These misses stand in
+equiv, bench, gatesim, lvs and mutants had passed, electrical was open on the slew misses, and drc
+had not ended. The own checks pass on r47's final files, but the timing scripts, which were not run. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -57,7 +57,7 @@ lvs had not ended. These misses stand in
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: slack, routing and 21 more checks pass, electrical open (70 slew pins at SS), mutants, drc and lvs not ended at landing | r10, r42, r44, r45, r47 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: slack, routing and 23 more checks pass, electrical open (70 slew pins at SS), drc not ended at landing | r10, r42, r44, r45, r47 |
 
 ## Status
 
@@ -112,7 +112,7 @@ Since the release run r29, the top has changed in these ways (runs r31 to r44):
   edges (run r47, after r46's narrower strips at the west line ends left the same violations).
 
 What stays open at the top: sign-off on the present RTL (r47's `signoff` run had not ended when
-this was written, mutants, drc and lvs among its checks); slew on driver buffer nets, output stage gate inputs and group bus repeater nets
+this was written, drc among its checks); slew on driver buffer nets, output stage gate inputs and group bus repeater nets
 whose routed wires, up to three times their bounding box, set the slew, not their drivers (70 pins
 in r47 on the flow's report, 43 in r45; sized up to BUFx24f on r39's extracted top, 46 of 68 still
 missed; a metal ECO that repaired slew alone on r41's routed database left 81 pins over, where r41
@@ -122,8 +122,7 @@ tens of ps from one run to the next, even between two runs of one flow (setup r3
 -40.4 ps, r41 +0.17 ps, r42 -2.35 ps and hold -11.0 ps, r44 -125.5 ps, r45 hold -12.5 ps, r47
 +9.56 ps), because the routing stage routes every net globally again after repair on its own
 detours (in r45 a clock net that the repair stage saw at 20 um took an 85 um detour there, which
-made r45's hold miss; run r46). The own checks were last run on r45's final files, where all but the timing
-scripts passed.
+made r45's hold miss; run r46). The own checks pass on r47's final files; the timing scripts were not run.
 
 ## Tools
 
