@@ -537,13 +537,13 @@ period, with placement parasitics unless a record says otherwise.
        DRT-1231
    * - `r47 <r47_top_tile_margins_closed.rst>`_
      - top
-     - final and GDS; ``signoff`` not ended at recording
-     - +9.56 (after the ECO, flow's report)
+     - sign-off (top SIGNOFF OPEN, 28 checks pass)
+     - +9.56 (after the ECO, flow's report; ``signoff`` slack passes)
      - not recorded
      - +14.71 (FF, after the ECO, flow's report)
      - 15 (after the tree); 19 (routing stage)
      - 0
      - n/a
      - 40e6aab
-     - the closed side margins route the top clean; setup and hold met on the flow's report; 70 slew
-       misses
+     - the closed side margins route the top clean; slack, routing and drc pass ``signoff``; 70 slew
+       misses leave electrical open

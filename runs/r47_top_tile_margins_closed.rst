@@ -7,15 +7,15 @@ inside its outline that its abstract leaves free on M2 and M3, are closed on bot
 west edges the closure starts 18 nm outside the outline, so that no via on an M3 track beside it can
 end its M2 line within the line-end spacing. The RTL and every other stage are r45's. The top's
 ``signoff`` run (``signoff run --record signoff/dcc_top.toml -j 14``) started after the final stage
-and had not ended when this record was written.
+and read SIGNOFF OPEN: 28 checks passed, and electrical is open on its pending row.
 
-The checks of that run that had ended when this was written: slack passed (45 of 45 items, setup
-and hold at every corner and mode), routing passed (6 of 6), clocks (24 of 24), ir (3 of 3),
+Of its checks, slack passed (45 of 45 items, setup
+and hold at every corner and mode; setup +9.559 ps, hold +14.712 ps, as on the flow's report), routing passed (6 of 6), clocks (24 of 24), ir (3 of 3),
 crossings (8 of 8), equiv, rtl, bench (15 of 15), gatesim (22 of 22), coverage, sdc, constrained,
 exceptions, power, parasitics, corners, macros, grid, structure, design, size, placement and lock
 passed, and electrical is open on its pending row: 70 pins over the slew limit at SS, 47 at TT and
-36 at FF in each mode, worst ``_08976_/A2`` 542.1 ps at SS. lvs (7 of 7) and mutants (2 of 2)
-passed later; drc had not ended.
+36 at FF in each mode, worst ``_08976_/A2`` 542.1 ps at SS. lvs (7 of 7), mutants (2 of 2) and drc
+(3 of 3, 37 minutes) passed as well.
 
 The own checks ran on this run's final files (``make -k -j4 own-checks``) and all pass: the clamp
 check (4,144 clamps), the UPF check, the power-off simulation, the reset simulations and scan shift

@@ -36,9 +36,8 @@ finished. r45's spacing violations came from vias on M3 wires that the router ra
 side margins, which the tiles' abstract leaves free; the floorplan now closes those margins on M2
 and M3 (runs r46 and r47). r47's top routes clean and, on the flow's own report after its ECO, meets
 setup by 9.56 ps at SS and hold by 14.71 ps at FF, with 70 pins over the slew limit. Its `signoff`
-run had not ended when this was written; of its checks, slack, routing, clocks, ir, crossings,
-equiv, bench, gatesim, lvs and mutants had passed, electrical was open on the slew misses, and drc
-had not ended. The own checks pass on r47's final files, but the timing scripts, which were not run. These misses stand in
+run reads SIGNOFF OPEN with 28 checks passed, slack, routing, drc, lvs, clocks, ir, crossings,
+equiv, bench and gatesim among them, and electrical open on the slew misses alone. The own checks pass on r47's final files, but the timing scripts, which were not run. These misses stand in
 `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -57,7 +56,7 @@ had not ended. The own checks pass on r47's final files, but the timing scripts,
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: slack, routing and 23 more checks pass, electrical open (70 slew pins at SS), drc not ended at landing | r10, r42, r44, r45, r47 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: SIGNOFF OPEN, 28 checks pass (slack, routing and drc among them), electrical open (70 slew pins at SS) | r10, r42, r44, r45, r47 |
 
 ## Status
 
@@ -111,8 +110,8 @@ Since the release run r29, the top has changed in these ways (runs r31 to r44):
 - 40e6aab: the floorplan closes the tiles' side margins on M2 and M3, from 18 nm outside the west
   edges (run r47, after r46's narrower strips at the west line ends left the same violations).
 
-What stays open at the top: sign-off on the present RTL (r47's `signoff` run had not ended when
-this was written, drc among its checks); slew on driver buffer nets, output stage gate inputs and group bus repeater nets
+What stays open at the top: sign-off on the present RTL, where r47 reads SIGNOFF OPEN on electrical
+alone; slew on driver buffer nets, output stage gate inputs and group bus repeater nets
 whose routed wires, up to three times their bounding box, set the slew, not their drivers (70 pins
 in r47 on the flow's report, 43 in r45; sized up to BUFx24f on r39's extracted top, 46 of 68 still
 missed; a metal ECO that repaired slew alone on r41's routed database left 81 pins over, where r41
