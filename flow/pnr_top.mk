@@ -80,29 +80,27 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/cts.tcl,$(TOP)/logs/cts.log)
 
 # ROUTING
-# The global route after the tree gives the repair its parasitics. The repair runs in a session of its
-# own that reads that database, and the routing stage routes globally again before the detailed route.
-# ALLOW_CONGESTION=1 lets the routing stage route through global route overflow, for a first pass
-# before the floorplan is accepted.
+# The repair stage routes the top globally after the tree and repairs it on that route in the same
+# session, which routes again only the nets that repair changes; it writes the route before repair as
+# route_global.odb for pictures and judging. The routing stage's detailed route follows the repaired
+# route's guides.
+# ALLOW_CONGESTION=1 lets the global route pass with overflow, for a first pass before the floorplan
+# is accepted.
 # ROUTE_ITERATIONS is the detailed router's last iteration (1 runs iterations 0 and 1), for a first
 # pass whose violations are then listed.
 ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?= 40
 route-top: $(TOP)/route.odb
-$(TOP)/route_global.hash: $(TOP)/cts.odb $(TOP_CORNERS) $(PNR)/top/route_global.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(TOP)/route_global.odb: $(TOP)/route_global.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_global.tcl,$(TOP)/logs/route_global.log)
-
-$(TOP)/route_repair.hash: $(TOP)/route_global.odb $(TOP_CORNERS) $(PNR)/top/route_repair.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(TOP)/route_repair.hash: $(TOP)/cts.odb $(TOP_CORNERS) $(PNR)/top/route_repair.tcl $(PNR)/checks.tcl FORCE
+	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" $(filter-out FORCE,$^)
 $(TOP)/route_repair.odb: $(TOP)/route_repair.hash
-	$(call openroad_stage,$(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)
+	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(TOP_ENV),$(PNR)/top/route_repair.tcl,$(TOP)/logs/route_repair.log)
+$(TOP)/route_global.odb: $(TOP)/route_repair.odb
 
 $(TOP)/route.hash: $(TOP)/route_repair.odb $(TOP_CORNERS) $(PNR)/top/route.tcl FORCE
-	@$(STAMP) $@ -t "allow_congestion=$(ALLOW_CONGESTION)" -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ -t "route_iterations=$(ROUTE_ITERATIONS)" $(filter-out FORCE,$^)
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad_stage,ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
+	$(call openroad_stage,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ENV),$(PNR)/top/route.tcl,$(TOP)/logs/route.log)
 
 # WIRE PARASITICS
 # layer_rc.tcl, which every stage from the tree on reads, is fitted to a routed top's extracted wires:

@@ -9,36 +9,14 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-# The repair stage moved and added cells, so the nets are routed globally again, with the same layers
-# and adjustments as the floorplan's global route stage. The clock nets' non-default rules were taken
-# off before the first global route after the tree.
-# Until the floorplan is accepted, ALLOW_CONGESTION=1 lets a first pass route
-# through the overflow, so that every later check can run on its result.
-top_routing_layers
-# The tile is typed PAD while the global router sizes its grid, as in the floorplan's global route
-# stage, and is a BLOCK again for detailed routing. On the floorplan's placement, ten rip-up
-# rounds took 15 minutes and left an overflow of 259 to the detailed router, where thirty took 95
-# minutes to leave 82.
-set tile_master [[ord::get_db] findMaster dcc_tile]
-$tile_master setType PAD
-global_route -verbose -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route.rpt \
-  {*}[expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-$tile_master setType BLOCK
+# The repair stage routed every net globally and kept each net's route through repair
+# (route_repair.tcl), so the detailed route follows the guides that its database holds. Timing is
+# read on the parasitics of those guides.
 estimate_parasitics -global_routing
 read_constraints_again
 report_tile_balance
 report_corners
-
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 check_placement -verbose
-
-# ANTENNAS
-# The ASAP7 LEFs carry no antenna rules, so the check is expected to be
-# clean. A violation stops the stage, as the kit has no diode cell.
-if {[check_antennas]} {
-  error "antenna violations after global route, and the kit has no diode cell"
-}
 
 # FILL
 # Fill and decap cells go in ahead of the detailed route, so the router sees

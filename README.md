@@ -140,8 +140,8 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
     make final-tile    # the tile through clock tree, routing, ECO and GDS
     make views-tile    # the routed tile's abstract and timing views, one corner a session,
                        # from its extracted wires
-    make route-top     # the top through clock tree, global route, repair on the global
-                       # route (a session of its own) and detailed route
+    make route-top     # the top through clock tree, global route and repair on it in one
+                       # session (which routes the changed nets again), and detailed route
     make correlate-rc-top RC_RUN=<run>   # fit the top's layer resistance and capacitance
                        # (flow/pnr/top/layer_rc.tcl) to a routed top's extracted wires
     make route-eco-top # metal ECO on the routed top: slew, setup and hold repair on the extracted
@@ -156,9 +156,9 @@ with its built-in slang frontend, Verilator, Icarus Verilog, KLayout and Python 
 `.ci/run` installs pytest and calls `make ci`. Build results go to `build/`. Layout stages take
 `THREADS` (default 4). The recorded layouts were built with `THREADS=8`, and the detailed router
 repeats exactly only at a fixed thread count. The floorplan's global route ends with no overflow,
-but the routing stage's global route after the tree and repair still leaves some (14 in run r36),
+but the repair stage's global route after the tree still leaves some (15 in run r48),
 so that stage needs `ALLOW_CONGESTION=1` to route through it, and `make signoff` needs it too,
-because the routing stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
+because the repair stage's stamp holds the setting. `ROUTE_ITERATIONS` (40 by default) is the
 detailed router's last iteration. The top runs r33, r34 and r37 ran all 40, in 56, 88 and 74 minutes;
 r36 routed clean after 13 iterations, in about 60 minutes.
 
