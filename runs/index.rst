@@ -547,3 +547,15 @@ period, with placement parasitics unless a record says otherwise.
      - 40e6aab
      - the closed side margins route the top clean; slack, routing and drc pass ``signoff``; 70 slew
        misses leave electrical open
+   * - `r48 <r48_top_repair_in_route_session.rst>`_
+     - top
+     - threshold voltage ECO and GDS (``signoff`` not run)
+     - -0.19 (after the ECO, flow's report)
+     - not recorded
+     - +13.37 (FF, after the ECO, flow's report)
+     - 15 (after the tree); 10 (after repair)
+     - 0
+     - n/a
+     - 1775734
+     - repair in the global router's session; two full legalizations route half the nets again,
+       and 53 slew misses and a 0.19 ps setup miss stay
