@@ -10,12 +10,9 @@ set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # The repair stage routed every net globally and kept each net's route through repair
-# (route_repair.tcl), so the detailed route follows the guides that its database holds. Timing is
-# read on the parasitics of those guides.
-estimate_parasitics -global_routing
-read_constraints_again
-report_tile_balance
-report_corners
+# (route_repair.tcl), so the detailed route follows the guides that its database holds. That stage
+# reports the timing of those routes: guides read back into a database give the router no
+# parasitics (GRT-0008), so none are estimated here.
 check_placement -verbose
 
 # FILL

@@ -63,28 +63,91 @@ write_db $build_dir/route_global.odb
 # slew misses after routing, took 1,628 buffers on this route where r34 took 639, and the detailed
 # route still held 2,442 violations after its ninth iteration (r34: 18), most of them in spine A
 # over column 1, so that run was stopped.
+# Legalization places only the cells that repair added or resized (-incremental) and leaves every
+# legal cell where it is: in full, it moved so many neighbours by a site that 15,093 nets, half of
+# the top's, were routed again after the first repair (run r48). Cells are not mirrored here for the
+# same reason. After setup and hold, slew is repaired once more on the routes that they left.
+# Incremental legalization leaves some cells that it moves to another row in their old orientation,
+# with their supply pins on the other rail (142 cells in a first trial of run r49), so every cell is
+# then flipped to its row's orientation, before the incremental route.
+proc row_orientations {} {
+  set orients [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    if {[dict exists $orients $y] && [dict get $orients $y] ne $orient} {
+      error "rows at y $y have orientations [dict get $orients $y] and $orient"
+    }
+    dict set orients $y $orient
+  }
+  return $orients
+}
+proc flip_to_rows {} {
+  set orients [row_orientations]
+  set flips {R0 MX MX R0 MY R180 R180 MY}
+  set flipped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    if {![dict exists $orients $y]} {
+      error "[$inst getName] stands at y $y, on no row"
+    }
+    set row [dict get $orients $y]
+    set orient [$inst getOrient]
+    set fits [expr {$row eq "R0" ? {R0 MY} : {MX R180}}]
+    if {$orient ni $fits} {
+      set location [$inst getLocation]
+      $inst setOrient [dict get $flips $orient]
+      $inst setLocation {*}$location
+      incr flipped
+    }
+  }
+  puts "ROW ORIENTATION: $flipped cells flipped to their row's orientation"
+}
+proc legalize_and_route {} {
+  global_route -start_incremental {*}$::route_options
+  detailed_placement -incremental
+  flip_to_rows
+  global_route -end_incremental {*}$::route_options
+  estimate_parasitics -global_routing
+}
 repair_design -verbose
-global_route -start_incremental {*}$route_options
-detailed_placement
-global_route -end_incremental {*}$route_options
-estimate_parasitics -global_routing
+legalize_and_route
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
 hold_block_inputs 1
 repair_hold 20
 hold_block_inputs 0
-global_route -start_incremental {*}$route_options
-detailed_placement
-optimize_mirroring
-global_route -end_incremental {*}$route_options -congestion_report_file $build_dir/congestion_route.rpt
+legalize_and_route
+repair_design -verbose
+legalize_and_route
 check_placement -verbose
 global_connect
 check_supplies 1
 
+# ANTENNAS
+# The ASAP7 LEFs carry no antenna rules, so the check is expected to be
+# clean. A violation stops the stage, as the kit has no diode cell.
+if {[check_antennas]} {
+  error "antenna violations after global route, and the kit has no diode cell"
+}
+
+# The repaired global route's timing and slew, on the parasitics of the routes that the detailed
+# route will follow.
+report_tile_balance
+report_corners
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
 # ROUTE GUIDES
-# The detailed route reads each net's guides from this database. The router's routes, the
-# incremental ones among them, are written out and read back as the database's guides, so that every
-# net's guides are its present route. A signal or clock net with two pins or more and no guide would
-# have no global route behind it.
+# The detailed route reads each net's guides from this database. The router's present routes, the
+# incremental ones among them, are written out and read back as the database's guides, so that no
+# net keeps the guides of an earlier route. The router estimates no parasitics from guides read so
+# (GRT-0008), so this comes after the reports. A signal or clock net with two pins or more and no
+# guide would have no global route behind it.
 write_guides $build_dir/route_repair.guide
 read_guides $build_dir/route_repair.guide
 set unrouted {}
@@ -99,20 +162,5 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $unrouted] > 0} {
   error "route guides: [llength $unrouted] nets have no global route, among them [lrange $unrouted 0 9]"
 }
-
-# ANTENNAS
-# The ASAP7 LEFs carry no antenna rules, so the check is expected to be
-# clean. A violation stops the stage, as the kit has no diode cell.
-if {[check_antennas]} {
-  error "antenna violations after global route, and the kit has no diode cell"
-}
-
-estimate_parasitics -global_routing
-report_tile_balance
-report_corners
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
 
 write_db $build_dir/route_repair.odb
