@@ -559,3 +559,15 @@ period, with placement parasitics unless a record says otherwise.
      - 1775734
      - repair in the global router's session; two full legalizations route half the nets again,
        and 53 slew misses and a 0.19 ps setup miss stay
+   * - `r49 <r49_top_incremental_legalization.rst>`_
+     - top
+     - sign-off
+     - +0.12 (after the ECO, flow's report)
+     - not recorded
+     - +16.68 (FF, after the ECO, flow's report)
+     - 15 (after the tree); 50 (after repair)
+     - 0
+     - n/a
+     - d8fe1ec
+     - incremental legalization keeps all but about 1,600 nets on their first routes; 5 slew pins
+       left after the ECO, against 70 in r47

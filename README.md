@@ -7,7 +7,7 @@ to four 32-byte sectors and passes it to the L2 crossbar at a fixed latency. It 
 always-on top (`dcc_top`) on VDD that feeds the tiles round robin, merges their results in order,
 passes blocks through raw while compression is off and holds a register ring node.
 
-![Routed top level, run r47](runs/img/r47_top_routed.png)
+![Routed top level, run r49](runs/img/r49_top_routed.png)
 
 The tile is signed off: its routed layout passes every check of `signoff` in both of its modes
 (run r10), and it was rebuilt from an empty build folder and passed again (runs r12, r14, r28, r29,
@@ -37,8 +37,16 @@ side margins, which the tiles' abstract leaves free; the floorplan now closes th
 and M3 (runs r46 and r47). r47's top routes clean and, on the flow's own report after its ECO, meets
 setup by 9.56 ps at SS and hold by 14.71 ps at FF, with 70 pins over the slew limit. Its `signoff`
 run reads SIGNOFF OPEN with 28 checks passed, slack, routing, drc, lvs, clocks, ir, crossings,
-equiv, bench and gatesim among them, and electrical open on the slew misses alone. The own checks pass on r47's final files, but the timing scripts, which were not run. These misses stand in
-`signoff/pending`, and the runs in `runs/`.
+equiv, bench and gatesim among them, and electrical open on the slew misses alone. Every own check
+has run on r47's final files, and all pass but flat timing (setup -19.6 ps at SS on `in_valid`,
+-22.5 ps into tiles 1 and 3 with the tiles at FF, hold -12.6 ps into tiles 2 and 6 with the tiles at
+SS). r47's slew misses lay on nets that the routing stage's second global route sent deep over the
+tiles, since spine A's horizontal tracks are full. The top is now routed globally once, after the
+tree, and repaired in the router's session, with incremental legalization, so that only the nets
+that repair changes are routed again and the detailed route follows the routes that repair judged
+(runs r48 and r49). r49 routes clean and, on the flow's report after its ECO, leaves 5 pins over the
+slew limit (worst 361.4 ps), meets setup by 0.12 ps and hold by 16.68 ps; its `signoff` run was still running when this was written.
+These misses stand in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
 
@@ -109,19 +117,21 @@ Since the release run r29, the top has changed in these ways (runs r31 to r44):
   (run r45).
 - 40e6aab: the floorplan closes the tiles' side margins on M2 and M3, from 18 nm outside the west
   edges (run r47, after r46's narrower strips at the west line ends left the same violations).
+- 1775734 and d8fe1ec: the repair stage routes the top globally after the tree and repairs it in the
+  router's session, legalizing only the cells that repair adds or resizes, and the routing stage
+  detailed-routes on its guides without a second global route (runs r48 and r49).
 
-What stays open at the top: sign-off on the present RTL, where r47 reads SIGNOFF OPEN on electrical
-alone; slew on driver buffer nets, output stage gate inputs and group bus repeater nets
-whose routed wires, up to three times their bounding box, set the slew, not their drivers (70 pins
-in r47 on the flow's report, 43 in r45; sized up to BUFx24f on r39's extracted top, 46 of 68 still
-missed; a metal ECO that repaired slew alone on r41's routed database left 81 pins over, where r41
-has 75); and flat timing, last run on r44 on the RTL before fd95df0, which missed setup into tiles 1
-and 3 and found the tiles' registers clocked 516 to 597 ps after the port. Setup and hold move by
-tens of ps from one run to the next, even between two runs of one flow (setup r36 +0.014 ps, r37
--40.4 ps, r41 +0.17 ps, r42 -2.35 ps and hold -11.0 ps, r44 -125.5 ps, r45 hold -12.5 ps, r47
-+9.56 ps), because the routing stage routes every net globally again after repair on its own
-detours (in r45 a clock net that the repair stage saw at 20 um took an 85 um detour there, which
-made r45's hold miss; run r46). The own checks pass on r47's final files; the timing scripts were not run.
+What stays open at the top: sign-off on the present RTL and flow. r49 leaves, on the flow's report
+after its ECO, 5 pins over the slew limit at SS, group bus repeater and output stage gate inputs
+whose routed wires run over the tiles (r47 70 pins, r48 53), and meets setup by only 0.12 ps.
+Flat timing, last run on r47, misses setup at SS by 19.6 ps on an input port path whose budget
+counts from a tile register, and with the levels at different corners by 22.5 ps (setup) and
+12.6 ps (hold) at tile pins. No release run has been made since r42. Setup and hold moved by tens of
+ps from one run to the next while the routing stage routed every net globally again after repair
+(setup r36 +0.014 ps, r37 -40.4 ps, r41 +0.17 ps, r42 -2.35 ps and hold -11.0 ps, r44 -125.5 ps,
+r45 hold -12.5 ps, r47 +9.56 ps); in r49, whose repair stage routes again only the nets that repair
+changes, the extracted top before the ECO read setup -38.0 ps against -6.15 ps on the repaired
+global route, and hold +16.68 ps against +2.68 ps.
 
 ## Tools
 
