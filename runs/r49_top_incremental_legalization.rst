@@ -69,4 +69,14 @@ IMAGE_STAGE=final``.
 Sign-off
 --------
 
-``signoff run --record signoff/dcc_top.toml -j 14`` was started on the final files.
+``signoff run --record signoff/dcc_top.toml -j 14`` ran on the final files. Of its checks, slack
+passed (45 of 45 items, setup and hold at every corner and mode), and so did routing, ir, clocks,
+crossings, equiv, rtl, bench, gatesim, coverage, lvs, mutants, power, sdc, constrained,
+exceptions, parasitics, corners, macros, grid, structure, design, size, placement and lock.
+electrical is open on its pending row: 5 pins over the slew limit at SS and 1 at TT and at FF in
+each mode, worst ``group_bus_641_column1/A`` at 361.4 ps (SS). drc was still running when this record was written.
+
+The own checks ran on this run's final files (``make -k -j2 own-checks``): the clamp check, the UPF
+check, the power-off simulation, the reset and scan shift simulations of both levels, the SLVT share
+(2.6% of the top's cells, 0.4% of both levels) and the utilization check pass. The flat timing and
+clock level scripts were started on them afterwards; the IR maps were not run.

@@ -45,7 +45,7 @@ tiles, since spine A's horizontal tracks are full. The top is now routed globall
 tree, and repaired in the router's session, with incremental legalization, so that only the nets
 that repair changes are routed again and the detailed route follows the routes that repair judged
 (runs r48 and r49). r49 routes clean and, on the flow's report after its ECO, leaves 5 pins over the
-slew limit (worst 361.4 ps), meets setup by 0.12 ps and hold by 16.68 ps; its `signoff` run was still running when this was written.
+slew limit (worst 361.4 ps), meets setup by 0.12 ps and hold by 16.68 ps. Its `signoff` run passes slack, routing, lvs, clocks, ir and the rest, and leaves electrical open on 5 slew pins at SS (1 at TT and FF, worst 361.4 ps); drc was still running when this was written. The own checks pass on r49's final files but the timing scripts, which were not finished when this was written.
 These misses stand in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -54,7 +54,7 @@ These misses stand in `signoff/pending`, and the runs in `runs/`.
 |---|---|---|---|
 | Throughput | 1 block per cycle sustained | 1.000 blocks per cycle | bench `test=workload`, r10 |
 | Latency | fixed, at most 28 cycles | 19 compressed, 3 bypassed | bench `test=workload` and `test=bypass`, r10 |
-| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -125.5 ps setup (SS), +9.7 ps hold (FF) after extraction and the ECO (r41 +0.17 and +6.9 ps, r42 -2.35 and -11.0 ps); top on the present RTL r47 +9.56 ps setup, +14.71 ps hold (flow's report after the ECO); flat across both levels -125.5 ps setup at SS, boundary paths into tiles 1 and 3 -104.6 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41, r42, r44, r47 |
+| Core clock at SS 0.63 V 100 C | 0.943 ns, 30 ps setup and 8 ps hold uncertainty | tile +8.8 ps setup (SS), +1.6 ps hold (FF) after extraction; top on tile views with wires -125.5 ps setup (SS), +9.7 ps hold (FF) after extraction and the ECO (r41 +0.17 and +6.9 ps, r42 -2.35 and -11.0 ps); top on the present RTL r47 +9.56 ps setup, +14.71 ps hold (flow's report after the ECO), r49 +0.12 ps setup and +16.68 ps hold (flow's report after the ECO; `signoff` slack passes); flat across both levels -125.5 ps setup at SS, boundary paths into tiles 1 and 3 -104.6 ps, -3.1 ps hold into tile 2 with the tile at SS and the top at FF | r10, r41, r42, r44, r47, r49 |
 | Tile size | about 24,000 cells | 25,491 logic cells, 5,723 flops; 31,301 placed with the tree and repair | r10 |
 | Top size | about 20,000 cells | 13,802 logic cells, 3,192 flops (tiles as black boxes) | synthesis, r03 |
 | Tile utilization | 58% | 58.6% placed, 63.4% routed | r10 |
@@ -64,7 +64,7 @@ These misses stand in `signoff/pending`, and the runs in `runs/`.
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: SIGNOFF OPEN, 28 checks pass (slack, routing and drc among them), electrical open (70 slew pins at SS) | r10, r42, r44, r45, r47 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: SIGNOFF OPEN, 28 checks pass (slack, routing and drc among them), electrical open (70 slew pins at SS); r49: electrical open (5 slew pins at SS, 1 at TT and FF), slack, routing, lvs and every other finished check pass (drc still running when this was written) | r10, r42, r44, r45, r47, r49 |
 
 ## Status
 
