@@ -561,7 +561,7 @@ period, with placement parasitics unless a record says otherwise.
        and 53 slew misses and a 0.19 ps setup miss stay
    * - `r49 <r49_top_incremental_legalization.rst>`_
      - top
-     - sign-off (electrical open on 5 slew pins; drc still running when recorded)
+     - sign-off (top SIGNOFF OPEN, 28 checks pass; electrical open on 5 slew pins)
      - +0.12 (after the ECO, flow's report)
      - not recorded
      - +16.68 (FF, after the ECO, flow's report)

@@ -74,7 +74,7 @@ passed (45 of 45 items, setup and hold at every corner and mode), and so did rou
 crossings, equiv, rtl, bench, gatesim, coverage, lvs, mutants, power, sdc, constrained,
 exceptions, parasitics, corners, macros, grid, structure, design, size, placement and lock.
 electrical is open on its pending row: 5 pins over the slew limit at SS and 1 at TT and at FF in
-each mode, worst ``group_bus_641_column1/A`` at 361.4 ps (SS). drc was still running when this record was written.
+each mode, worst ``group_bus_641_column1/A`` at 361.4 ps (SS). drc passed (3 of 3, 41 minutes), and the run reads SIGNOFF OPEN with 28 checks passed.
 
 The own checks ran on this run's final files (``make -k -j2 own-checks``): the clamp check, the UPF
 check, the power-off simulation, the reset and scan shift simulations of both levels, the SLVT share

@@ -20,17 +20,17 @@ dcc_top,bench_bypass_latency_cycles,3
 dcc_top,bench_latency_cycles,19
 dcc_top,bench_sustained_end_ns,741.67
 dcc_top,bench_sustained_start_ns,139.093
-dcc_top,cell_area_um2,3712.61
+dcc_top,cell_area_um2,3726.01
 dcc_top,core_area_um2,90477.4
 dcc_top,die_area_um2,90477.4
 dcc_top,excepted_endpoints,4256
 dcc_top,exceptions,18
-dcc_top,hold_slack_ns,0.014712
+dcc_top,hold_slack_ns,0.016677
 dcc_top,max_delays_ns,10.943
 dcc_top,multicycles,3
 dcc_top,period_ns,0.943
-dcc_top,power_mw,154.238
-dcc_top,setup_slack_ns,0.009559
+dcc_top,power_mw,154.171
+dcc_top,setup_slack_ns,0.000122
 dcc_top,synth_cells,15495
 dcc_top,timed_endpoints,34755
-dcc_top,wire_length_um,1.1551e+06
+dcc_top,wire_length_um,1.14749e+06

@@ -45,7 +45,7 @@ tiles, since spine A's horizontal tracks are full. The top is now routed globall
 tree, and repaired in the router's session, with incremental legalization, so that only the nets
 that repair changes are routed again and the detailed route follows the routes that repair judged
 (runs r48 and r49). r49 routes clean and, on the flow's report after its ECO, leaves 5 pins over the
-slew limit (worst 361.4 ps), meets setup by 0.12 ps and hold by 16.68 ps. Its `signoff` run passes slack, routing, lvs, clocks, ir and the rest, and leaves electrical open on 5 slew pins at SS (1 at TT and FF, worst 361.4 ps); drc was still running when this was written. The own checks pass on r49's final files but the timing scripts, which were not finished when this was written.
+slew limit (worst 361.4 ps), meets setup by 0.12 ps and hold by 16.68 ps. Its `signoff` run passes slack, routing, lvs, clocks, ir and the rest, and leaves electrical open on 5 slew pins at SS (1 at TT and FF, worst 361.4 ps); drc passes too, and it reads SIGNOFF OPEN with 28 checks passed. The own checks pass on r49's final files but the timing scripts, which were not finished when this was written.
 These misses stand in `signoff/pending`, and the runs in `runs/`.
 
 ## Targets and results
@@ -64,7 +64,7 @@ These misses stand in `signoff/pending`, and the runs in `runs/`.
 | Static IR drop | tile 0.5%, top 1.9% | tile 0.31% (2.18 mV on VDD_CMP); top VDD 1.66%, VSS 1.80%, VDD_CMP 1.70% (r43 and r44; r41 and r42 1.98% and 1.99% on VDD) | r10, r43, r44 |
 | Clamps | every tile-to-top net clamped | passes on the routed top's netlist (4,144 clamps) | own clamp check, r42, r44 |
 | PD_CMP power-off | outputs match the model and never go unknown | passes on the routed top's netlist with the routed tile (8 of 8) | own power-off simulation, r42, r44 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: SIGNOFF OPEN, 28 checks pass (slack, routing and drc among them), electrical open (70 slew pins at SS); r49: electrical open (5 slew pins at SS, 1 at TT and FF), slack, routing, lvs and every other finished check pass (drc still running when this was written) | r10, r42, r44, r45, r47, r49 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also from a clean clone and with the testbench of the present RTL; top (RTL before fd95df0): SIGNOFF FAIL, 25 checks pass, slack fails, slew and routing open; ir passes but fails on a pending row that matched nothing; top on the present RTL (r45): SIGNOFF OPEN, 26 checks pass, slack (hold), electrical and routing open; r47: SIGNOFF OPEN, 28 checks pass (slack, routing and drc among them), electrical open (70 slew pins at SS); r49: electrical open (5 slew pins at SS, 1 at TT and FF), slack, routing, lvs and every other finished check pass, drc passes: SIGNOFF OPEN with 28 checks passed | r10, r42, r44, r45, r47, r49 |
 
 ## Status
 
